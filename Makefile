@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/power.mk
 -include flow/route.mk
+-include flow/handoff.mk
 
 # Synthesis
 
@@ -208,6 +209,9 @@ SIGNOFF_FAILED = $(CHECKS_DIR)/signoff.failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_ARGS ?=
 
+# Checks on the final design that the flow's own make files add, such as those of the hand-off views
+SIGNOFF_MORE_CHECKS ?=
+
 signoff: signoff-run
 	mkdir -p $(CHECKS_DIR)
 	rm -f $(SIGNOFF_FAILED)
@@ -219,6 +223,7 @@ signoff: signoff-run
 	$(MAKE) check-reset-x || echo check-reset-x >> $(SIGNOFF_FAILED)
 	$(MAKE) check-gds-layers || echo check-gds-layers >> $(SIGNOFF_FAILED)
 	$(MAKE) check-ir-edge IR_DEF=$(FINAL_DEF) || echo check-ir-edge >> $(SIGNOFF_FAILED)
+	for check in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # What .ci/run calls: the testbench, synthesis and its own checks, the layout through global
