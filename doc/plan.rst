@@ -681,6 +681,16 @@ gives 348.408 x 174.420 um (ratio 1.998). The rows stop one row (0.27 um)
 short of the north and south edges, so that the outer rails and straps stay
 inside the block.
 
+RTL freeze and fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 146d112, its last change. From there on an RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit message. The outline is fixed at the same point: a die
+of 348.408 x 174.420 um (60,769 um2). The specification's limits hold it as
+a goal on the die area of 60,760 to 60,780 um2, which the sign-off run
+checks.
+
 Floorplan
 ---------
 

@@ -21,10 +21,10 @@ The block is **not signed off**. The sign-off command gives SIGNOFF PASS on the 
 at the north and south ends of its M7 straps, which is how the chip's M7 grid can join a block
 whose stack ends at M7, the grid drops 48 mV (6.9%) against the 3% limit. No grid inside the
 track budgets came under about 44 mV, so this needs a feed over the block. It stands in
-`signoff/pending`. The RTL was last changed at commit 146d112, proposed as RTL freeze.
+`signoff/pending`. The RTL is frozen at commit 146d112, its last change; a later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
-The outline from the first synthesis is a die of 348.408 x 174.420 um (60,769 um2, ratio
-1.998); the core stops one row short of the north and south edges. The synthesized cell area of
+The outline is fixed at RTL freeze: a die of 348.408 x 174.420 um (60,769 um2, ratio
+1.998), held by a goal of the specification's limits; the core stops one row short of the north and south edges. The synthesized cell area of
 6,888 um2 over the core area outside the macros gives a starting utilization of 46.0%.
 
 ## Targets and measured results
