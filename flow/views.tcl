@@ -36,7 +36,47 @@ read_sdc $::env(VIEW_SDC)
 
 switch $step {
     abstract {
-        write_abstract_lef $out/heulandite.lef
+        # The whole outline is blocked on every layer that the block uses,
+        # because the stack ends at M7 and leaves the top nothing to cross
+        # it on. The writer also blocks the implant layers and gives the
+        # supplies their rail and strap ends at the die edge as pins, so
+        # the copy keeps only the metal obstructions and the M7 straps.
+        write_abstract_lef -bloat_occupied_layers $out/heulandite.full.lef
+        set metals {M1 M2 M3 M4 M5 M6 M7}
+        set channel [open $out/heulandite.full.lef r]
+        set lines [split [read $channel] "\n"]
+        close $channel
+        set kept {}
+        set pin ""
+        set keep 1
+        foreach line $lines {
+            if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+                set pin $name
+            } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+                set pin ""
+            } elseif {[regexp {^\s*OBS\s*$} $line]} {
+                set pin OBS
+            }
+            if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+                if {$pin in {VDD VSS}} {
+                    set keep [expr {$layer eq "M7"}]
+                } elseif {$pin eq "OBS"} {
+                    set keep [expr {$layer in $metals}]
+                } else {
+                    set keep 1
+                }
+            } elseif {![regexp {^\s*RECT\s} $line]} {
+                set keep 1
+            }
+            if {$keep} {
+                lappend kept $line
+            }
+        }
+        set channel [open $out/heulandite.lef w]
+        puts -nonewline $channel [join $kept "\n"]
+        close $channel
+        file delete $out/heulandite.full.lef
+
         write_verilog -remove_cells {TAPCELL* FILLER*} $out/heulandite.v
     }
     sdc {
