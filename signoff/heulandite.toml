@@ -6,6 +6,22 @@ synth = "build/synth/heulandite.v"
 def = "build/layout/heulandite.def"
 gds = "build/layout/heulandite.gds"
 
+# Reduced stack: the technology LEF that make builds from the kit without M8, M9 and the
+# pad layer, then the cells, so that every check reads M1 to M7 only. The memories' LEFs
+# come with their macro entries below, and listing them here too reads each one twice.
+[platform]
+lef = [
+  "build/layout/platform/asap7_tech_1x_201209.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+  "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
 # Modes
 
 [[mode]]
