@@ -289,6 +289,17 @@ slot, and the flag follows soon after the parser takes the beat. The beat that
 shows an error is the header for every error found at the header, the beat
 with ``s_axis_tlast`` for a short page and data beat 511 for a long page.
 
+The worst case for the bound is a beat that enters a full FIFO whose last
+entries are eight pages of three beats, the most that the credits allow
+behind a held page. The parser takes one FIFO entry a core cycle, and each of
+these pages stops it for one more cycle at the tracker answer and one at the
+slot grant, so they add 16 cycles to the time that the FIFO's depth takes to
+drain. The errors run of the testbench (``+test=errors``) builds this case
+behind a good LP, with a reserved packet kind as the offending beat, at eight
+phases of the hub clock against the core clock. It measures the rule flag
+77 to 79 core cycles after that header is accepted, so the bound holds with
+one cycle to spare.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 12 52 30
@@ -326,7 +337,10 @@ egress never raises it, because a wordline that waits only for
 ``m_axis_tready`` can still leave. Because the block drops every page that
 breaks the die-switch rule, no input stream can bring the condition about,
 whatever the hub does with its credits, so the flag is not expected to be
-seen. Once it is set, the block waits for a core reset.
+seen. Once it is set, the block waits for a core reset. The flag is kept
+because a fault in the slot or release state would otherwise stop the block
+with no sign at its ports, and the deadlock-flag bench raises it by forcing
+the scoreboard to check its timing.
 
 Resets
 ------
