@@ -1,5 +1,8 @@
 # Testbench builds and runs in Verilator, as the sign-off command runs them, and the bench's own faults
 
+# the equivalence jobs for mutants that no legal input exposes
+-include tools/mutants.mk
+
 BENCH_DIR ?= build/bench
 BENCH_RTL ?= $(RTL_FILES)
 BENCH_CPUS ?= 0-1
