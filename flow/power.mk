@@ -16,8 +16,11 @@ IR_SUPPLY ?= 0.70
 IR_LIMIT_PCT ?= 3.0
 IR_MACRO_MW ?= fakeram7_256x256 10.0 fakeregfile_64x64 3.0 fakeram7_64x28 1.0
 IR_ACTIVITY ?=
+IR_SPEF ?=
 IR_ACTIVITY_SCOPE ?= heulandite_tb/dut
 IR_BREAKDOWN ?= 0
+IR_FEED_SIDES ?= 0
+IR_FEED_PITCH_STEP ?= 0
 
 # The DEF is checked in the recipe, not named as a prerequisite, so that this
 # check never starts a rebuild of the layout.
@@ -28,14 +31,29 @@ check-ir-edge: $(LAYOUT_PLATFORM)/$(TECH_LEF)
 	status=0; \
 	  IR_DEF=$(IR_DEF) IR_DIR=$(IR_DIR) IR_PLATFORM=$(LAYOUT_PLATFORM) IR_KIT=$(LAYOUT_KIT) IR_SDC=$(LAYOUT_SDC) \
 	  IR_CORNER=$(IR_CORNER) IR_SUPPLY=$(IR_SUPPLY) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_MACRO_MW="$(IR_MACRO_MW)" \
-	  IR_ACTIVITY=$(IR_ACTIVITY) IR_ACTIVITY_SCOPE=$(IR_ACTIVITY_SCOPE) IR_BREAKDOWN=$(IR_BREAKDOWN) \
+	  IR_ACTIVITY=$(IR_ACTIVITY) IR_SPEF=$(IR_SPEF) IR_ACTIVITY_SCOPE=$(IR_ACTIVITY_SCOPE) IR_BREAKDOWN=$(IR_BREAKDOWN) \
+	  IR_FEED_SIDES=$(IR_FEED_SIDES) IR_FEED_PITCH_STEP=$(IR_FEED_PITCH_STEP) \
 	  IR_EDGE_REACH=1.0 IR_LENGTH_STEP=3.2 IR_THREADS=$(POWER_THREADS) \
 	  $(POWER_RUN) scripts/ir_edge.tcl > $(IR_DIR)/run.log 2>&1 || status=$$?; \
 	  if [ -s $(IR_DIR)/report.txt ]; then cat $(IR_DIR)/report.txt; else tail -30 $(IR_DIR)/run.log; fi; \
 	  test $$status -eq 0 && test $$(grep -c "^IR-EDGE PASS" $(IR_DIR)/report.txt) -eq 2
 
+# Reports on the same analysis. They pass once their table is written,
+# whatever the edge-fed verdict.
 ir-edge-breakdown:
-	$(MAKE) --no-print-directory check-ir-edge IR_BREAKDOWN=1 IR_DIR=$(POWER_DIR)/ir_edge_breakdown
+	-$(MAKE) --no-print-directory check-ir-edge IR_BREAKDOWN=1 IR_DIR=$(POWER_DIR)/ir_edge_breakdown
+	grep -q "^edge-fed drop with one part of the grid near ideal" $(POWER_DIR)/ir_edge_breakdown/report.txt
+
+# How far apart feed points along the M7 straps may lie, searched in steps of
+# IR_PITCH_STEP um, with the M6 straps' east and west ends fed beside it.
+# At 1 um the search solves each rail about 350 times, a quarter of an hour.
+IR_PITCH_STEP ?= 1
+
+ir-feed-pitch:
+	-$(MAKE) --no-print-directory check-ir-edge IR_FEED_PITCH_STEP=$(IR_PITCH_STEP) IR_FEED_SIDES=1 \
+	  IR_DIR=$(POWER_DIR)/ir_feed_pitch
+	grep -q "^FEED-PITCH VDD" $(POWER_DIR)/ir_feed_pitch/report.txt
+	grep -q "^FEED-PITCH VSS" $(POWER_DIR)/ir_feed_pitch/report.txt
 
 # The check must fail a DEF whose straps reach no edge, and a load ten times the specification's.
 IR_FAULT_DIR = $(POWER_DIR)/ir_edge_fault
@@ -55,4 +73,4 @@ check-ir-edge-fault:
 	grep "^IR-EDGE FAIL: VDD drops .* fed at the M7 ends, over" $(IR_FAULT_DIR)/heavy/report.txt
 	@echo "edge-fed IR check failed both bad inputs"
 
-.PHONY: check-ir-edge ir-edge-breakdown check-ir-edge-fault
+.PHONY: check-ir-edge ir-edge-breakdown ir-feed-pitch check-ir-edge-fault

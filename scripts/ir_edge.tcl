@@ -35,7 +35,10 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Wires: extracted where the design is routed, else estimated from placement.
+# Wires: read from IR_SPEF where given, else extracted where the design is
+# routed, else estimated from placement. The extraction goes out to a SPEF and
+# back in, because the timer and the power report see no extracted wires until
+# they are read as a SPEF.
 set routed 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -43,8 +46,13 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
+    read_spef $::env(IR_SPEF)
+    set wires "read from $::env(IR_SPEF)"
+} elseif {$routed} {
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $out/wires.spef
+    read_spef $out/wires.spef
     set wires "extracted"
 } else {
     estimate_parasitics -placement
@@ -87,10 +95,13 @@ set volts(VDD) $supply
 set volts(VSS) 0.0
 
 # Source files. Edge: one source on each end of an M7 strap that lies within
-# reach of the north or south die edge. Length: sources every step along
-# every M7 strap, as sign-off feeds the strap pins. A source takes the M7
+# reach of the north or south die edge. Sides: the edge sources and one on
+# each end of an M6 strap at the east or west die edge, where the block also
+# has supply pins. Pitch: the edge sources and points every P um along each M7
+# strap, counted from its south or north end. Length: sources every step
+# along every M7 strap, as sign-off feeds the strap pins. A source takes the
 # nodes inside its square, or the nearest one if there are none.
-proc write_sources {net file feed} {
+proc write_sources {net file feed {pitch 0} {from south}} {
     set die [$::block getDieArea]
     set reach [expr {$::env(IR_EDGE_REACH) * $::dbu}]
     set step $::env(IR_LENGTH_STEP)
@@ -98,28 +109,55 @@ proc write_sources {net file feed} {
     set count 0
     foreach swire [[$::block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box getDY] <= [$box getDX]} continue
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M6" && $feed eq "sides" && [$box getDX] > [$box getDY]} {
+                set height [expr {[$box getDY] / $::dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+                set ends {}
+                if {[$box xMin] - [$die xMin] <= $reach} {
+                    lappend ends [expr {[$box xMin] / $::dbu + $height / 2}]
+                }
+                if {[$die xMax] - [$box xMax] <= $reach} {
+                    lappend ends [expr {[$box xMax] / $::dbu - $height / 2}]
+                }
+                foreach x $ends {
+                    puts $channel [format "%.4f,%.4f,%.4f,%.3f" $x $y $height $::volts($net)]
+                    incr count
+                }
+                continue
+            }
+            if {$layer ne "M7" || [$box getDY] <= [$box getDX]} continue
             set width [expr {[$box getDX] / $::dbu}]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
             set y0 [expr {[$box yMin] / $::dbu}]
             set y1 [expr {[$box yMax] / $::dbu}]
-            if {$feed eq "edge"} {
-                set ends {}
-                if {[$box yMin] - [$die yMin] <= $reach} {
-                    lappend ends [expr {$y0 + $width / 2}]
-                }
-                if {[$die yMax] - [$box yMax] <= $reach} {
-                    lappend ends [expr {$y1 - $width / 2}]
-                }
-                foreach y $ends {
-                    puts $channel [format "%.4f,%.4f,%.4f,%.3f" $x $y $width $::volts($net)]
-                    incr count
-                }
-            } else {
+            if {$feed eq "length"} {
                 for {set y [expr {$y0 + $step / 2}]} {$y < $y1} {set y [expr {$y + $step}]} {
                     puts $channel [format "%.4f,%.4f,%.4f,%.3f" $x $y $step $::volts($net)]
                     incr count
                 }
+                continue
+            }
+            set ends {}
+            if {[$box yMin] - [$die yMin] <= $reach} {
+                lappend ends [expr {$y0 + $width / 2}]
+            }
+            if {[$die yMax] - [$box yMax] <= $reach} {
+                lappend ends [expr {$y1 - $width / 2}]
+            }
+            if {![llength $ends]} continue
+            set points $ends
+            if {$feed eq "pitch"} {
+                set south [expr {$y0 + $width / 2}]
+                set north [expr {$y1 - $width / 2}]
+                for {set k 1} {$k * $pitch < $north - $south - 0.001} {incr k} {
+                    lappend points [expr {$from eq "south" ? $south + $k * $pitch : $north - $k * $pitch}]
+                }
+            }
+            foreach y $points {
+                puts $channel [format "%.4f,%.4f,%.4f,%.3f" $x $y $width $::volts($net)]
+                incr count
             }
         }
     }
@@ -152,9 +190,9 @@ proc worst_drop {net file} {
     return [list [expr {1e3 * $worst}] {*}$place]
 }
 
-proc solve {net feed tag} {
+proc solve {net feed tag {pitch 0} {from south}} {
     set sources $::out/$net.$feed.vsrc
-    if {[write_sources $net $sources $feed] == 0} {
+    if {[write_sources $net $sources $feed $pitch $from] == 0} {
         puts "IR-EDGE FAIL: no M7 strap of $net reaches the north or south die edge"
         exit 1
     }
@@ -164,9 +202,38 @@ proc solve {net feed tag} {
 }
 
 # edge-fed, judged, and length-fed for comparison
+set feeds {edge length}
+if {[info exists ::env(IR_FEED_SIDES)] && $::env(IR_FEED_SIDES)} {
+    lappend feeds sides
+}
 foreach net {VDD VSS} {
-    foreach feed {edge length} {
+    foreach feed $feeds {
         set result($net,$feed) [solve $net $feed ""]
+    }
+}
+
+# Optionally, the drop with the M7 straps also fed at points every P um,
+# for P in steps up to the strap length. Each P is solved from both ends and
+# the worse is kept, since the points then fall differently on the load.
+set pitches {}
+if {[info exists ::env(IR_FEED_PITCH_STEP)] && $::env(IR_FEED_PITCH_STEP) > 0} {
+    set pitch_step $::env(IR_FEED_PITCH_STEP)
+    set die [$block getDieArea]
+    set height [expr {[$die dy] / $dbu}]
+    for {set k 1} {$k * $pitch_step < $height + $pitch_step} {incr k} {
+        lappend pitches [expr {min($k * $pitch_step, $height)}]
+    }
+    foreach pitch $pitches {
+        foreach net {VDD VSS} {
+            set worst {-1.0}
+            foreach from {south north} {
+                set found [solve $net pitch ".pitch" $pitch $from]
+                if {[lindex $found 0] > [lindex $worst 0]} {
+                    set worst [list {*}$found $from]
+                }
+            }
+            set fed($net,$pitch) $worst
+        }
     }
 }
 
@@ -215,10 +282,15 @@ lappend lines [format "macros     %d, %.1f mW" $macro_count $macro_mw]
 lappend lines [format "limit      %.1f%% of %.2f V, %.1f mV per rail" $limit_pct $supply $limit_mv]
 lappend lines ""
 lappend lines [format "%-4s  %-28s  %8s  %6s  %s" net feed "drop mV" "%" "worst pin (x, y um)"]
+set feed_names {
+    edge "M7 ends at north and south"
+    length "M7 along its length"
+    sides "M7 ends and M6 east and west"
+}
 foreach net {VDD VSS} {
-    foreach feed {edge length} {
+    foreach feed $feeds {
         lassign $result($net,$feed) mv inst x y
-        set name [expr {$feed eq "edge" ? "M7 ends at north and south" : "M7 along its length"}]
+        set name [dict get $feed_names $feed]
         lappend lines [format "%-4s  %-28s  %8.1f  %6.2f  %s (%s, %s)" $net $name $mv \
             [expr {100.0 * $mv / 1e3 / $supply}] $inst $x $y]
     }
@@ -234,6 +306,31 @@ if {[llength $parts]} {
             append row [format "  %8.1f  %8.1f" $ideal($part,$net) [expr {$whole - $ideal($part,$net)}]]
         }
         lappend lines $row
+    }
+}
+if {[llength $pitches]} {
+    lappend lines ""
+    lappend lines "M7 straps fed at both ends and every P um along them, worse of the two starting ends"
+    lappend lines [format "%9s  %8s  %-6s  %8s  %-6s" "P um" "VDD mV" from "VSS mV" from]
+    foreach pitch $pitches {
+        set row [format "%9.1f" $pitch]
+        foreach net {VDD VSS} {
+            append row [format "  %8.1f  %-6s" [lindex $fed($net,$pitch) 0] [lindex $fed($net,$pitch) end]]
+        }
+        lappend lines $row
+    }
+    foreach net {VDD VSS} {
+        set largest 0.0
+        foreach pitch $pitches {
+            if {[lindex $fed($net,$pitch) 0] > $limit_mv} break
+            set largest $pitch
+        }
+        if {$largest > 0} {
+            lappend lines [format "FEED-PITCH %s: within %.1f mV for every P up to %.1f um" $net $limit_mv $largest]
+        } else {
+            lappend lines [format "FEED-PITCH %s: over %.1f mV at the smallest P tried, %.1f um" $net $limit_mv \
+                [lindex $pitches 0]]
+        }
     }
 }
 lappend lines ""
