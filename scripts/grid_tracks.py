@@ -5,6 +5,7 @@ import argparse
 import bisect
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 TOKEN = re.compile(r"\(|\)|;|[^\s();]+")
@@ -141,7 +142,7 @@ def read_def_vias(tokens, lef_vias, dbu):
 
 
 def read_special_shapes(tokens, vias, nets):
-    """Rectangles of the named special nets by layer, in DEF units, each marked wire or via."""
+    """Rectangles of the named special nets by layer, in DEF units, each marked wire or via and named by net."""
     items = section(tokens, "SPECIALNETS")
     if items is None:
         fail("no SPECIALNETS section")
@@ -149,7 +150,7 @@ def read_special_shapes(tokens, vias, nets):
     found = set()
 
     def add(layer, kind, x0, y0, x1, y1):
-        shapes.setdefault(layer, []).append((kind, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        shapes.setdefault(layer, []).append((kind, name, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
 
     def point(at, previous):
         """A point ( x y [ext] ), where * repeats a coordinate; returns it and the next index."""
@@ -269,6 +270,54 @@ def read_tracks(tokens, layer, horizontal):
     return sorted(positions), steps
 
 
+def layer_order(name):
+    number = re.sub(r"\D", "", name)
+    return (int(number) if number else 0, name)
+
+
+def strap_groups(shapes, dbu):
+    """Straps grouped by layer, net, run and width: centres, total length and the shapes.
+
+    A strap is a wire at least ten times as long as it is wide, which leaves out
+    the short patches that the grid puts beside its vias."""
+    groups = {}
+    for layer_name, items in shapes.items():
+        for kind, net, x0, y0, x1, y1 in items:
+            if kind != "wire":
+                continue
+            horizontal = (x1 - x0) > (y1 - y0)
+            width = (y1 - y0) if horizontal else (x1 - x0)
+            length = (x1 - x0) if horizontal else (y1 - y0)
+            if length < 10 * width:
+                continue
+            key = (layer_name, net, "horizontal" if horizontal else "vertical", width)
+            group = groups.setdefault(key, {"centres": set(), "length": 0, "shapes": []})
+            group["centres"].add((y0 + y1) // 2 if horizontal else (x0 + x1) // 2)
+            group["length"] += length
+            group["shapes"].append((x0, y0, x1, y1))
+    return groups
+
+
+def common_pitch(centres):
+    """The most frequent distance between neighbouring centres, or None for a single strap."""
+    ordered = sorted(centres)
+    steps = Counter(high - low for low, high in zip(ordered, ordered[1:]))
+    return steps.most_common(1)[0][0] if steps else None
+
+
+def taken_tracks(items, tracks, layer, horizontal, dbu):
+    """Tracks on which a minimum-width wire would overlap a shape widened by its spacing on both sides."""
+    half_wire = layer["width"] * dbu / 2
+    taken = set()
+    for x0, y0, x1, y1 in items:
+        low, high = (y0, y1) if horizontal else (x0, x1)
+        spacing = spacing_for(layer, (high - low) / dbu) * dbu
+        first = bisect.bisect_right(tracks, low - spacing - half_wire)
+        last = bisect.bisect_left(tracks, high + spacing + half_wire)
+        taken.update(tracks[first:last])
+    return taken
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -288,10 +337,7 @@ def main():
     vias = read_def_vias(tokens, lef_vias, dbu)
     shapes = read_special_shapes(tokens, vias, set(arguments.nets))
 
-    print(f"grid tracks of {', '.join(arguments.nets)} in {arguments.def_file}")
-    print(f"{'layer':6} {'direction':10} {'pitch_um':>8} {'straps':>6} {'tracks':>6} {'taken':>6} "
-          f"{'share':>7} {'budget':>7}  result")
-    over = []
+    budgets = {}
     for entry in arguments.budget:
         name, _, limit = entry.partition("=")
         if layers.get(name) is None:
@@ -304,28 +350,59 @@ def main():
             fail(f"the DEF has no {'horizontal' if horizontal else 'vertical'} tracks on {name}")
         if steps != {pitch}:
             fail(f"tracks of {name} step by {sorted(steps)}, the LEF pitch is {pitch}")
+        budgets[name] = (float(limit), layer, horizontal, tracks)
 
-        # A track is taken where a minimum-width wire on it would overlap a
-        # shape widened by its minimum spacing on both sides.
-        half_wire = layer["width"] * dbu / 2
-        taken = set()
-        straps = 0
-        for kind, x0, y0, x1, y1 in shapes.get(name, []):
-            low, high = (y0, y1) if horizontal else (x0, x1)
-            length = (x1 - x0) if horizontal else (y1 - y0)
-            if kind == "wire" and length > high - low:
-                straps += 1
-            spacing = spacing_for(layer, (high - low) / dbu) * dbu
-            first = bisect.bisect_right(tracks, low - spacing - half_wire)
-            last = bisect.bisect_left(tracks, high + spacing + half_wire)
-            taken.update(tracks[first:last])
+    print(f"grid tracks of {', '.join(arguments.nets)} in {arguments.def_file}")
+
+    # straps by layer, net and width
+    groups = strap_groups(shapes, dbu)
+    print()
+    print(f"{'layer':6} {'net':5} {'run':10} {'width_um':>8} {'straps':>6} {'pitch_um':>8} {'length_mm':>9} "
+          f"{'tracks':>6} {'per_strap':>9}")
+    for key in sorted(groups, key=lambda key: (layer_order(key[0]), key[1], key[3])):
+        layer_name, net, run, width = key
+        group = groups[key]
+        step = common_pitch(group["centres"])
+        row = (f"{layer_name:6} {net:5} {run:10} {width / dbu:>8.3f} {len(group['centres']):>6} "
+               f"{(f'{step / dbu:.3f}' if step else '-'):>8} {group['length'] / dbu / 1000:>9.2f}")
+        if layer_name in budgets:
+            _, layer, horizontal, tracks = budgets[layer_name]
+            taken = taken_tracks(group["shapes"], tracks, layer, horizontal, dbu)
+            row += f" {len(taken):>6} {len(taken) / len(group['centres']):>9.2f}"
+        print(row)
+
+    # how a strap's width and spacing become tracks
+    print()
+    print("a track is taken where a minimum-width wire centred on it would come within the spacing")
+    print("table's spacing of a strap or via: the keep-out is the width, twice the spacing and the wire width")
+    print(f"{'layer':6} {'width_um':>8} {'spacing_um':>10} {'wire_um':>7} {'keepout_um':>10} {'pitch_um':>8} "
+          f"{'keepout/pitch':>13}")
+    for layer_name in sorted(budgets, key=layer_order):
+        _, layer, _, _ = budgets[layer_name]
+        widths = sorted({key[3] for key in groups if key[0] == layer_name})
+        for width in widths:
+            spacing = spacing_for(layer, width / dbu)
+            keepout = width / dbu + 2 * spacing + layer["width"]
+            print(f"{layer_name:6} {width / dbu:>8.3f} {spacing:>10.3f} {layer['width']:>7.3f} {keepout:>10.3f} "
+                  f"{layer['pitch']:>8.3f} {keepout / layer['pitch']:>13.2f}")
+
+    # share of each budgeted layer, all straps and vias of the nets together
+    print()
+    print(f"{'layer':6} {'direction':10} {'pitch_um':>8} {'straps':>6} {'tracks':>6} {'taken':>6} "
+          f"{'share':>7} {'budget':>7}  result")
+    over = []
+    for name in sorted(budgets, key=layer_order):
+        limit, layer, horizontal, tracks = budgets[name]
+        items = [(x0, y0, x1, y1) for _, _, x0, y0, x1, y1 in shapes.get(name, [])]
+        taken = taken_tracks(items, tracks, layer, horizontal, dbu)
+        straps = sum(len(group["centres"]) for key, group in groups.items()
+                     if key[0] == name and key[2] == layer["direction"].lower())
         share = len(taken) / len(tracks)
-        result = "pass" if share <= float(limit) else "OVER"
-        if share > float(limit):
-            over.append(f"{name} takes {100 * share:.1f}% of its tracks, "
-                        f"over the budget of {100 * float(limit):.0f}%")
+        result = "pass" if share <= limit else "OVER"
+        if share > limit:
+            over.append(f"{name} takes {100 * share:.1f}% of its tracks, over the budget of {100 * limit:.0f}%")
         print(f"{name:6} {layer['direction'].lower():10} {layer['pitch']:>8.3f} {straps:>6} {len(tracks):>6} "
-              f"{len(taken):>6} {100 * share:>6.1f}% {100 * float(limit):>6.0f}%  {result}")
+              f"{len(taken):>6} {100 * share:>6.1f}% {100 * limit:>6.0f}%  {result}")
     if over:
         for line in over:
             print(f"GRID-TRACKS FAIL: {line}")
