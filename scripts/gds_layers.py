@@ -63,20 +63,37 @@ def main():
     layout = db.Layout()
     layout.read(arguments.gds, options)
 
+    # Shapes are counted once in each cell that holds them, and again once
+    # for every placement of that cell in the top cell.
+    placements = {index: 0 for index in range(layout.cells())}
+    for top in layout.top_cells():
+        placements[top.cell_index()] = 1
+    for index in layout.each_cell_top_down():
+        count = placements[index]
+        if count == 0:
+            continue
+        for instance in layout.cell(index).each_inst():
+            placements[instance.cell_index] += count * instance.size()
+
     counts = {}
+    placed = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        shapes = sum(cell.shapes(index).size() for cell in layout.each_cell())
-        if shapes:
-            counts[(info.layer, info.datatype)] = counts.get((info.layer, info.datatype), 0) + shapes
+        key = (info.layer, info.datatype)
+        for cell in layout.each_cell():
+            shapes = cell.shapes(index).size()
+            if shapes:
+                counts[key] = counts.get(key, 0) + shapes
+                placed[key] = placed.get(key, 0) + shapes * placements[cell.cell_index()]
     if not counts:
         fail(f"{arguments.gds} holds no shapes")
 
     faults = []
-    print(f"{'layer':>8}  {'name':24} {'shapes':>9}")
+    print(f"{arguments.gds}: {layout.cells()} cells, top {', '.join(top.name for top in layout.top_cells())}")
+    print(f"{'layer':>8}  {'name':24} {'shapes':>9} {'placed':>11}")
     for key in sorted(counts):
         name = reduced.get(key) or removed.get(key)
-        print(f"{key[0]:>4}/{key[1]:<3}  {(name or 'unmapped'):24} {counts[key]:>9}")
+        print(f"{key[0]:>4}/{key[1]:<3}  {(name or 'unmapped'):24} {counts[key]:>9} {placed[key]:>11}")
         if key in removed:
             faults.append(f"{counts[key]} shapes on {removed[key]} ({key[0]}/{key[1]}), above the top metal")
         elif key not in reduced:
@@ -85,7 +102,8 @@ def main():
         for fault in faults:
             print(f"GDS-LAYERS FAIL: {fault}")
         sys.exit(1)
-    print(f"GDS-LAYERS PASS: {sum(counts.values())} shapes on {len(counts)} layers, none above the top metal")
+    print(f"GDS-LAYERS PASS: {sum(counts.values())} shapes ({sum(placed.values())} placed) on {len(counts)} layers, "
+          f"none above the top metal")
 
 
 if __name__ == "__main__":
