@@ -39,6 +39,29 @@ Lines from the report::
 The worst pin on both rails is the FIFO's register file at (155.9, 122.8) um, in the central
 channel, 51 um from the north edge.
 
+Where the drop comes from
+-------------------------
+
+``make ir-edge-breakdown`` solves the edge-fed drop again with one part of the grid made nearly
+ideal at a time (its resistance divided by 1,000). The share is what that part adds to the whole.
+The shares overlap, because M5 and M7 carry the current north and south side by side.
+
+==============================  ========  ========  ========  ========
+Part made ideal                 VDD (mV)  Share     VSS (mV)  Share
+==============================  ========  ========  ========  ========
+M7 straps                       9.7       41.3      8.0       44.4
+M6 straps                       35.7      15.3      36.5      15.9
+M5 straps                       17.7      33.4      15.9      36.5
+Vias V4 to V6                   46.5      4.6       47.9      4.5
+Macro pins (M4)                 46.4      4.7       47.7      4.7
+Rails, M1 to M3, V1 to V3       46.1      4.9       46.9      5.5
+==============================  ========  ========  ========  ========
+
+With ideal M7 the edge-fed drop falls to the drop fed along the straps (9.6 and 7.9 mV), so all of
+the excess is the north-south path to the two edges, through M7 and the M5 straps beside it. The
+worst load sits in the central channel, where the FIFO's register files, the tracker macros and
+most of the cells draw their current and only M7 and the narrow M5 pairs run north and south.
+
 Feed spacing for the top level
 ------------------------------
 
@@ -79,8 +102,74 @@ block already has M6 supply pins at both ends of every strap. Fed there as well 
 the drop falls only to 50.2 mV on VDD and 51.6 mV on VSS, because the worst pin lies 156 um from the
 west edge and 192 um from the east edge along straps of 0.288 um.
 
+Grids tried
+-----------
+
+Each grid below was rebuilt on the final placement of signoff-2 in a build folder of our own: the
+supply nets' wires and pins and every signal wire were removed, the grid stage's commands ran with
+the parameters in the table, and the check ran with the cell power read from the SPEF of the final
+DEF's extraction (``IR_SPEF``), so every grid carries the same 38.9 mW of cells. Rebuilt this way,
+grid B gives exactly the final DEF's figures. Widths and pitches are in um, and a pitch is the
+distance between two straps of one net. ``flow/grid.tcl`` was not changed.
+
+==  ===============================  ===========================  =================  ===============  ============
+ID  Grid                             M5 over the page macros      M6                 M7               M6 / M7 (%)
+==  ===============================  ===========================  =================  ===============  ============
+A   First grid (run signoff-1)       0.6 every 4.8 (25%)          0.16 every 6.4     0.288 every 6.4  9.9 / 14.0
+B   Widened grid of 2be0940, final   0.984 every 2.88 (68%)       0.288 every 6.4    0.544 every 6.4  13.9 / 22.0
+C   B, denser M6 at the edges        as B                         B and 4 pairs of   as B             18.8 / 22.0
+                                                                  0.544 every 1.28
+                                                                  at each edge
+D   B, north tier flipped            as B                         as B               as B             13.9 / 22.0
+E   B, the planned M6                as B                         0.544 every 6.4    as B             21.8 / 22.0
+F   Every strap at its widest        0.984 every 2.88, also in    0.544 every 6.4    0.544 every 6.4  21.8 / 22.0
+                                     the channels
+G   F with C's edge bands            as F                         F and C's bands    as B             24.1 / 22.0
+H   B, M5 at its largest share       0.984 every 2.4 (82%)        as B               as B             13.9 / 22.0
+I   B, M7 doubled over the central   as B                         as B               B and 6 pairs    13.9 / 24.4
+    channel                                                                          between them
+J   H and I, M6 of 0.416             as H                         0.416 every 6.4    as I             17.8 / 24.4
+==  ===============================  ===========================  =================  ===============  ============
+
+==  ============  ============  ===============  ==========================  =========================
+ID  Edge-fed      Edge-fed      Along the        Edge-fed as recorded,       Sign-off, fed along
+    VDD (mV)      VSS (mV)      straps (mV)      without wire load           the straps
+==  ============  ============  ===============  ==========================  =========================
+A   94.8          96.7          13.1 / 9.5       88.7 VDD, VSS not recorded  3.84% / 2.68% (signoff-1)
+B   51.1          52.4          9.6 / 7.9        48.2 / 49.3                 2.67% / 2.14% (signoff-2)
+C   46.2          46.2          9.6 / 7.9        not recorded                not measured
+D   51.0          52.4          9.6 / 7.9        not recorded                not measured
+E   45.5          46.8          8.0 / 7.2        not recorded                not measured
+F   30.6          30.6          3.3 / 5.6        not recorded                not measured
+G   28.1          25.6          2.9 / 4.7        not recorded                not measured
+H   49.1          50.3          9.6 / 7.9        untried before              not measured
+I   45.7          46.0          9.5 / 7.6        untried before              not measured
+J   41.6          42.1          8.7 / 7.4        untried before              not measured
+==  ============  ============  ===============  ==========================  =========================
+
+The earlier records give figures for A and B only. For C they say that the grid overflowed a pin
+band at global route, for D that the flip changed nothing, for E that it went over the M6 budget,
+and they put every strap at its widest at about 22 mV. On the final placement the widest straps
+give 30.6 mV (F), and 28.1 mV with C's edge bands on top (G), both with M6 over its budget. Sign-off
+itself was run only on the routed grids A and B.
+
+Flipping the north tier (D) changes nothing, because the macros' M4 supply pins run over their
+whole height and draw current all along it. Denser M6 at the edges (C) and the planned M6 (E) each
+save 5 to 6 mV. M5 over the page macros at its largest share (H) saves only 2 mV, because the
+worst load is not under the page macros. Doubling M7 over the central channel (I) saves 5 mV and
+stays inside the M7 budget. The best grid inside both budgets, J, gives 41.6 mV on VDD and 42.1 mV
+on VSS, still twice the limit.
+
+We recommend no change to ``flow/grid.tcl``. Grid J saves 9.5 mV but leaves the block at 5.9%,
+takes 44% of the M7 tracks over the central channel, where the ingress and egress buses come down
+from the north edge, and fills M5 over the macros to 82%, close to the 90% density rule once the
+signals are added. None of it was routed. Even the bound F, beyond the M6 budget, misses the limit
+by 10 mV. What meets it is a feed along the straps, at most 59 um apart.
+
 Not checked
 -----------
 
-The cell activity is the timer's default and not the workload's, which sign-off uses. Current
-density was not judged. The sign-off command was not run with its feed points at the strap ends.
+The grids C to J were not routed, so their timing, routing and DRC are unknown, and their sign-off
+drop was not measured. The cell activity is the timer's default and not the workload's, which
+sign-off uses. Current density was not judged. The sign-off command was not run with its feed points
+at the strap ends.
