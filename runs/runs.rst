@@ -15,6 +15,7 @@ place-final  global route   +74 / +331      0          n/a   11 edges     n/a   
 route-1      GDS            +168 / +278     0          +3.2  17 edges     0     9,482     routing_1.rst
 signoff-1    sign-off       +183            0          +5.7  n/a          0     9,495     signoff_1.rst
 signoff-2    sign-off       +161            0          +4.3  n/a          0     9,303     signoff_2.rst
+ir-edge-1    IR analysis    n/a             n/a        n/a   n/a          n/a   9,303     ir_edge.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
