@@ -36,8 +36,8 @@ Lines from the report::
     VSS   M7 ends at north and south        52.4    7.49  u_ingress_fifo.g_bank\[2\].u_regfile.u_macro (155.9200, 122.8320)
     VSS   M7 along its length                7.9    1.12  u_ingress_fifo.g_bank\[0\].u_regfile.u_macro (155.9200, 151.9680)
 
-The worst pin on both rails is the FIFO's register file at (155.9, 122.8) um, in the central
-channel, 51 um from the north edge.
+Fed at the ends, the worst pin on both rails is the FIFO's register file at (155.9, 122.8) um, in
+the central channel, 51 um from the north edge.
 
 Where the drop comes from
 -------------------------
@@ -46,16 +46,16 @@ Where the drop comes from
 ideal at a time (its resistance divided by 1,000). The share is what that part adds to the whole.
 The shares overlap, because M5 and M7 carry the current north and south side by side.
 
-==============================  ========  ========  ========  ========
-Part made ideal                 VDD (mV)  Share     VSS (mV)  Share
-==============================  ========  ========  ========  ========
-M7 straps                       9.7       41.3      8.0       44.4
-M6 straps                       35.7      15.3      36.5      15.9
-M5 straps                       17.7      33.4      15.9      36.5
-Vias V4 to V6                   46.5      4.6       47.9      4.5
-Macro pins (M4)                 46.4      4.7       47.7      4.7
-Rails, M1 to M3, V1 to V3       46.1      4.9       46.9      5.5
-==============================  ========  ========  ========  ========
+==============================  ========  ==========  ========  ==========
+Part made ideal                 VDD (mV)  Share (mV)  VSS (mV)  Share (mV)
+==============================  ========  ==========  ========  ==========
+M7 straps                       9.7       41.3        8.0       44.4
+M6 straps                       35.7      15.3        36.5      15.9
+M5 straps                       17.7      33.4        15.9      36.5
+Vias V4 to V6                   46.5      4.6         47.9      4.5
+Macro pins (M4)                 46.4      4.7         47.7      4.7
+Rails, M1 to M3, V1 to V3       46.1      4.9         46.9      5.5
+==============================  ========  ==========  ========  ==========
 
 With ideal M7 the edge-fed drop falls to the drop fed along the straps (9.6 and 7.9 mV), so all of
 the excess is the north-south path to the two edges, through M7 and the M5 straps beside it. The
