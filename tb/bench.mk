@@ -31,6 +31,8 @@ bench_verdict = grep -E "^(BENCH|DEADLOCK-FLAG) (PASS|FAIL)" $(1) | tail -1
 
 .PHONY: bench bench-build check-bench-egress-fault check-deadlock-flag check-deadlock-flag-fault
 
+SIGNOFF_MORE_CHECKS += check-deadlock-flag check-deadlock-flag-fault check-bench-egress-fault
+
 bench-build:
 	$(call bench_build,$(BENCH_DIR),heulandite_tb,$(BENCH_RTL) $(BENCH_FILES))
 
