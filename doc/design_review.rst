@@ -170,7 +170,9 @@ Coverage marked open rests on a run that does not exist yet.
        project's edge-fed check (``make check-ir-edge``) feeds the straps only
        at their ends. Flipping the north tier was tried and changes nothing,
        because the macros' supply pins run over their whole height.
-     - Still open. The routed layout drops 48.2 mV (6.9%) on VDD fed at the
-       ends, down from 90 mV with the first grid. No grid inside the track
-       budgets came under about 44 mV, and every strap at its widest still
-       gives about 22 mV, so 3% needs a feed over the block.
+     - Still open. Fed at the ends, the routed layout of run signoff-2
+       drops 51.1 mV (7.3%) on VDD and 52.4 mV on VSS (run ir-edge-1),
+       down from 94.8 mV with the first grid. The best grid inside the
+       track budgets gives 41.6 mV and every strap at its widest 30.6 mV,
+       so 3% needs the chip to feed the M7 straps over the block, at points
+       at most 59 um apart (61 um on VDD).

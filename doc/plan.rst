@@ -858,7 +858,9 @@ Two cases are derived. Sign-off feeds the M7 supply pins along their whole
 length. Then current goes straight down from M7, and the drop is local:
 through the V4 arrays into each macro's M4 supply pin (about 2 mV at 14 mA)
 and along the rails and narrow straps to the cells (about 1.5 mV). We
-expect about 3 mV, 0.5%.
+expected about 3 mV, 0.5%. Sign-off measured 18.7 mV (2.67%) on VDD at the
+FIFO's register files (run signoff-2), because those macros reach M6 and M7
+only through the central channel's narrow M5 pairs.
 
 The chip, however, has no layer above M7, so its grid can only join the
 block's M7 straps where they meet at the north and south edges. Fed only at
@@ -895,17 +897,22 @@ south. The lateral path through M6 into the wide M5 over the neighbouring
 macros carries part of it. Adding the local 1.5 mV, the planned design was
 expected at about 19 mV (2.6%) with 30 mW in the cells.
 
-The routed layout was measured by our own analysis fed only at the M7
-strap ends (``make check-ir-edge``, default activity at TT, the macros at
-the figures above). It drops 48.2 mV (6.9%) on VDD and 49.3 mV on VSS, down
-from 90 mV with the first grid, and fails the limit. Most of the drop comes
-from carrying the current north to south through M7 and M5. Flipping the
-north tier changes nothing in that analysis, because the macros' M4 supply
-pins run over their whole height and draw current all along it, which the
-sheet estimate above did not assume. No grid inside the 20% and 25% track
-budgets came under about 44 mV, and every strap at its widest gives about
-22 mV, so meeting 3% needs a feed over the block, which a stack that ends
-at M7 does not have. The item stays open.
+The routed layout of run signoff-2 was measured by our own analysis fed
+only at the M7 strap ends (``make check-ir-edge``, the timer's default
+activity at TT, extracted wires, the macros at the figures above, run
+ir-edge-1). It drops 51.1 mV (7.3%) on VDD and 52.4 mV (7.5%) on VSS, down
+from 94.8 mV with the first grid, and fails the limit. Almost all of the
+excess over the 9.6 mV fed along the straps comes from carrying the current
+north to south through M7 and M5 to the FIFO's register files in the
+central channel. Flipping the north tier changes nothing in that analysis,
+because the macros' M4 supply pins run over their whole height and draw
+current all along it, which the sheet estimate above did not assume. The
+best grid inside the 20% and 25% track budgets, rebuilt on the same
+placement but not routed, gives 41.6 mV, and every strap at its widest
+gives 30.6 mV. Meeting 3% therefore needs the chip to feed the M7 straps
+over the block. Fed at points along every strap at most 61 um apart on VDD
+and 59 um apart on VSS, ends included, the block stays within 21 mV per
+rail (``make ir-feed-pitch``, run ir-edge-1). The item stays open.
 
 Clocks, gating and scan
 -----------------------
