@@ -3,84 +3,276 @@ Heulandite-PCR integration notes
 
 The controller carries two instances of ``heulandite``, each between the
 write-cache hub and eight of the sixteen channel engines. The block is a hard
-macro on ASAP7 with the stack cut to M7, 348.4 x 174.4 um, with every port
-on its north edge and its supply pins on M7. These notes list what we hand
-over and what the block expects of the hub, the channel engines and the
-chip's power grid. The port behaviour is in Heulandite-PCR interface.
+macro on ASAP7 with the stack cut to M7, 348.408 x 174.420 um, with every
+signal port on its north edge and its supply pins on the M7 straps. It is
+routed, and the whole sign-off run on the final layout (run signoff-2) gave
+SIGNOFF PASS with one of our own checks failing, the drop of a grid fed only
+at the strap ends (see Power feed). The port behaviour is in Heulandite-PCR
+interface, and these notes cover what we hand over and what the block
+expects of the top level.
 
 Hand-off views
 --------------
 
-Every view is built by make from a clean checkout with the installed tools,
-and none is kept in the repository. The block has not been routed at the
-time of writing, so every figure in these notes is still an estimate from
-Heulandite-PCR specification.
+``make handoff`` writes every view from the final routed DEF into
+``build/handoff``, and none is kept in the repository. The Liberty model and
+the SPEF are written for each corner in a session of their own. The model is
+written from the ``func`` constraints without their driving cell, because
+the writer would otherwise count the driver into every arc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 26 52
 
    * - View
+     - File
      - Contents
    * - GDS
-     - The routed block on the reduced stack, with no shape above M7. The
-       page-buffer, FIFO and tracker macros are the kit's abstract cells.
+     - ``heulandite.gds``
+     - The routed block on the reduced stack, no shape above M7. The page
+       buffer, FIFO and tracker macros are the kit's empty abstract cells.
    * - LEF abstract
-     - Outline, ports on the north edge as placed, VDD and VSS pins as the
-       M7 straps, obstructions on M1 to M7 over the rest of the block
-   * - Liberty timing model
-     - One per corner (SS 0.63 V 100 C, FF) for the ``func`` mode, made from
-       the routed block with extracted parasitics. The kit's SRAM models are
-       typical-only, so the paths through the macros are estimates.
+     - ``heulandite.lef``
+     - Outline, the 577 signal ports on M5 at the north edge as placed,
+       ``VDD`` and ``VSS`` as the M7 straps (54 and 55 of them), and
+       obstructions over the whole outline on M1 to M7
+   * - Timing model
+     - ``heulandite_SS.lib``, ``_TT``, ``_FF``
+     - The ``func`` mode at SS (0.63 V, 100 C), TT and FF, from the routed
+       block with extracted parasitics
    * - Netlist
-     - The routed netlist, scan chains stitched
-   * - SPEF
-     - One per corner
-   * - SDC
-     - The block's constraints for ``func`` and ``shift``: clocks, port
-       budgets, the maximum delay on the clock crossings and the reason for
-       each exception
-   * - Stack-reduction script
-     - Builds the reduced technology from the installed kit by removing M8,
-       M9 and the vias and pad layer above M7
-   * - North-edge port order
-     - ``flow/pins/north_order.tsv``, see below
+     - ``heulandite.v``
+     - The routed netlist with the scan chains stitched, taps and fill left
+       out
+   * - Parasitics
+     - ``heulandite_SS.spef``, ``_TT``, ``_FF``
+     - One per corner. The kit has one set of extraction rules, so the three
+       agree up to rounding and only the cell delays differ between corners.
+   * - Constraints
+     - ``heulandite.func.sdc``, ``heulandite.shift.sdc``
+     - Clocks, port budgets, the bounds on the clock crossings and the
+       reason for each exception, as read on the routed block
+   * - Stack reduction
+     - ``reduce_stack.tcl``
+     - Builds the reduced technology from the installed kit
+   * - Port order
+     - ``north_order.tsv``
+     - Every port west to east along the north edge (see Ports)
 
-North-edge port order
----------------------
+The abstract blocks every layer over the whole outline, because a stack that
+ends at M7 leaves the top no layer to cross the block on. The top reaches the
+signal ports at the north edge on M5 and the supply straps on M7.
+``make check-handoff-lef`` holds the abstract to the final DEF (outline,
+every port's name, direction, layer and position, the supply straps, and no
+layer above M7), and it passed in run handoff-1.
 
-The layout keeps the order of the ports in ``flow/pins/north_order.tsv``,
-written by ``flow/pins/north_order.tcl``, and the floorplan places the ports
-from it. It lists every port once, west to east, one row per bit, with its
-position in the order, port name, group (ingress, credit, clock, egress,
-error, scan), zone of the edge (over a pin channel, or the west or east half
-of the central channel), clock and direction. Buses run from bit 0 at the
-west end in the bit order of the hub and the channel engines. The ingress
-stream, credits, ``hub_clk`` and ``hub_rst_n`` lie over the west half of the
-central channel, the egress stream, error flags, ``core_clk`` and
-``core_rst_n`` over the east half, and the scan ports are spread from the
-pin channels to the central channel. The top routes the hub and
-channel-engine buses to the edge in this order, so a change to it is agreed
-with the top first. The file ships with the hand-off.
+The timing model covers ``func`` only. Shift mode at the top needs the
+netlist with its SPEF. In the model, port timing counts from the block's
+clock ports, with the clock tree inside the arcs. Give the model cell the
+same 5% derates as the top's own cells, as our check did.
 
-Clocks and resets
------------------
+Accuracy of the model
+~~~~~~~~~~~~~~~~~~~~~
+
+An error of the model at a port passes one to one into the top's slack on
+that port. The specification keeps 8 ps of hold uncertainty and 3% of the
+period (30 ps at ``hub_clk``) of setup uncertainty for what timing does not
+see, and the hold figure is the smaller. We therefore allow the model at most
+8 ps of difference from the routed block in any port's setup or hold slack,
+which the top's hold uncertainty covers.
+
+``make check-handoff-timing`` measures it. In one OpenSTA session per corner
+it times the flat routed block with its SPEF under ``func``, and in another
+the model in a one-instance wrapper under the same constraints, and it
+compares every port's worst setup and hold slack. Our budgets count from the
+block's mean register clock arrival, which the wrapper does not have, so the
+model's slack is first moved by the clock arrival of the register nearest
+that mean (late for setup, early for hold). Run handoff-1 measured:
+
+=======  ===================  =======================================  ==========
+Corner   Port checks          Largest difference                       Mean
+         compared                                                      difference
+=======  ===================  =======================================  ==========
+SS       1,144                +4.0 ps (``m_axis_tdata[185]`` setup)    2.5 ps
+TT       1,144                +4.4 ps (``scan_out[2]`` setup)          2.9 ps
+FF       1,144                +3.8 ps (``scan_out[2]`` setup)          2.8 ps
+=======  ===================  =======================================  ==========
+
+Three ports are not compared. ``scan_en`` is held at 0 in ``func`` and is
+timed on neither side. The reset inputs are bounded by ``set_max_delay
+-ignore_clock_latency`` to 1,000 ps up to their first synchronizer stage, a
+bound that no Liberty arc can hold, so the model gives them an ordinary setup
+arc against the clock period. The top must not read those two arcs as the
+bound. Flat, the bound is met with 513.9 ps to spare on ``core_rst_n`` and
+677.8 ps on ``hub_rst_n`` at SS, and the synchronizers take a reset edge at
+any time.
+
+Ports
+-----
+
+Every port is driven in the constraints by ``BUFx4_ASAP7_75t_L`` and loaded
+with 5 fF. A budget is the time left outside the block, counted from the
+mean clock arrival at the block's registers (see Clocks). The minimum delay
+is 0 on every timed port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 12 22 22
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget in ``func``
+     - Budget in ``shift``
+   * - ``s_axis_tvalid``, ``s_axis_tdata[255:0]``, ``s_axis_tlast``
+     - in
+     - ``hub_clk``
+     - 450 ps
+     - 3,000 ps
+   * - ``s_axis_tready``, ``hub_credit_return``, ``hub_credit_init``
+     - out
+     - ``hub_clk``
+     - 450 ps
+     - 3,000 ps
+   * - ``m_axis_tready``
+     - in
+     - ``core_clk``
+     - 550 ps
+     - 3,000 ps
+   * - ``m_axis_tvalid``, ``m_axis_tdata[255:0]``, ``m_axis_tlast``,
+       ``m_axis_tdest[2:0]``, ``m_axis_tuser[28:0]``, ``irq_error[3:0]``
+     - out
+     - ``core_clk``
+     - 550 ps
+     - 3,000 ps
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - in, out
+     - ``hub_clk``
+     - 300 ps
+     - 3,000 ps
+   * - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - in, out
+     - ``core_clk``
+     - 375 ps
+     - 3,000 ps
+   * - ``scan_en``
+     - in
+     - both
+     - held at 0
+     - 375 ps (core), 300 ps (hub)
+   * - ``core_rst_n``, ``hub_rst_n``
+     - in
+     - own clock
+     - at most 1,000 ps to the first synchronizer stage, no hold check
+     - as in ``func``
+   * - ``core_clk``, ``hub_clk``
+     - in
+     -
+     - 1.25 ns and 1.0 ns
+     - 10 ns
+
+The ports lie on M5 along the north edge in the order of
+``north_order.tsv``, which the floorplan reads and which ships with the
+views. It lists every port once, west to east, one row per bit, with its
+position, name, group, zone of the edge, clock and direction. Buses run from
+bit 0 at the west end in the bit order of the hub and the channel engines.
+The ingress stream, credits, ``hub_clk`` and ``hub_rst_n`` lie over the west
+half of the central channel, the egress stream, error flags, ``core_clk`` and
+``core_rst_n`` over the east half, and the scan ports from the pin channels
+to the central channel. ``make check-handoff-pins`` holds the placed ports of
+the final DEF to the file. A change to the order is agreed with the top
+first.
+
+Clocks
+------
 
 ``core_clk`` (800 MHz) and ``hub_clk`` (1.0 GHz) are asynchronous to each
-other. The block synchronizes both reset inputs itself, so they may be
-asserted and released at any time and in any order.
+other, and the block needs no phase relation between them. The top should
+balance each clock so that its own registers at the block's ports get the
+clock when the block's registers do. The figures below are the clock's
+arrival after the block's clock port, measured on the final DEF with its
+SPEF in one session per corner (run handoff-1). Early and late are the
+arrivals with the 5% derates. The port registers are those that capture an
+input or launch an output, and the reference register is the one nearest the
+mean, from which the budgets count. The macros get their clock ahead of the
+registers on a branch of their own.
 
-* Each reset is held low for at least 16 cycles of ``core_clk`` and 16 cycles
-  of ``hub_clk``, with both clocks running, 20 ns at speed.
-* After the later reset rises, the hub waits for ``hub_credit_init`` to fall,
-  at most 128 core cycles, before it sends anything.
-* A core reset cuts off an egress wordline within five core cycles. A hub
-  reset alone leaves the egress running.
-* In ``shift`` both clocks run at 100 MHz with ``scan_en`` at 1. There are
-  eight chains, chain 0 on ``hub_clk`` and chains 1 to 7 on ``core_clk``, and
-  ``scan_en`` is 0 in functional mode.
+.. list-table:: Clock arrival after the clock port in ps, early to late (run handoff-1)
+   :header-rows: 1
+   :widths: 10 12 22 20 18 18
 
-``irq_error`` is sticky and in the ``core_clk`` domain.
+   * - Corner
+     - Clock
+     - Registers, early / mean / late
+     - Port registers
+     - Reference register
+     - Macros
+   * - SS
+     - ``core_clk``
+     - 325.6 / 374.5 / 431.8
+     - 325.6 to 401.3
+     - 345.5 to 403.5
+     - 232.0 to 281.9
+   * - SS
+     - ``hub_clk``
+     - 172.5 / 190.6 / 208.8
+     - 173.4 to 208.8
+     - 175.1 to 206.1
+     - 100.3 to 115.3
+   * - TT
+     - ``core_clk``
+     - 239.7 / 276.3 / 317.4
+     - 239.7 to 296.7
+     - 256.0 to 296.6
+     - 170.5 to 210.3
+   * - TT
+     - ``hub_clk``
+     - 125.6 / 139.4 / 153.2
+     - 126.5 to 153.2
+     - 128.6 to 150.4
+     - 71.6 to 82.2
+   * - FF
+     - ``core_clk``
+     - 189.4 / 221.7 / 256.8
+     - 189.4 to 238.9
+     - 206.3 to 237.1
+     - 136.2 to 170.9
+   * - FF
+     - ``hub_clk``
+     - 98.9 / 110.7 / 122.1
+     - 100.2 to 122.1
+     - 102.4 to 119.3
+     - 55.6 to 63.6
+
+The registers are the 10,801 flops on ``core_clk`` and the 390 on
+``hub_clk``. The port registers are those behind the stream, credit and
+error ports. Two inputs also end at an element clocked earlier than any
+register, which we take to be a clock-gate enable: the worst setup path of
+``s_axis_tvalid`` sees its clock at 86.7 ps and that of ``m_axis_tready`` at
+248.4 ps at SS (63.8 and 182.6 ps at TT, 51.3 and 145.9 ps at FF). The model
+holds all of this in its arcs, so a top that times the block by its model
+needs these figures only to balance its own clock. For example, at SS a hub
+register whose clock arrives 190.6 ps after that at the block's ``hub_clk``
+port is aligned with the block's mean and has the 450 ps budget for setup.
+Each picosecond by which it is clocked earlier adds to its setup slack and
+takes from its hold slack.
+
+Resets
+------
+
+The block synchronizes both reset inputs itself, so they may be asserted
+and released at any time and in any order. Each reset input must stay low
+for at least 16 rising edges of ``core_clk`` and 16 of ``hub_clk``, with both
+clocks running, 20 ns at speed and 160 ns in ``shift``. Either reset raises
+``hub_credit_init`` within 12 hub cycles of its input falling, and
+``hub_credit_init`` falls no later than 128 core cycles after the later of
+the two inputs rises. A core reset cuts off an egress wordline within five
+``core_clk`` edges, and a hub reset alone leaves the egress running.
+
+In ``shift`` both clocks run at 100 MHz with ``scan_en`` at 1. There are
+eight chains, chain 0 on ``hub_clk`` and chains 1 to 7 on ``core_clk``, and
+``scan_en`` is 0 in functional mode. ``irq_error`` is sticky and in the
+``core_clk`` domain.
 
 What the hub must do
 --------------------
@@ -125,29 +317,66 @@ run of four, to keep the block at full rate. An engine with less only holds
 back the egress, which slows the block and loses nothing. After a core reset
 the engine discards the wordline that was cut off.
 
+Reduced stack
+-------------
+
+The block is built on a copy of the kit's technology with M8, M9 and the
+vias and pad layer above M7 removed, and nothing else changed. The top must
+use the same reduced stack. ``make layout-platform`` builds it into
+``build/layout/platform`` from the installed kit, and the hand-off copy of
+the script does the same on its own::
+
+    tclsh reduce_stack.tcl $FLOW_HOME/platforms/asap7 OUT_DIR
+
+It copies the technology LEF, the KLayout technology and layer files, the RC
+settings and the track definitions, and drops only whole layers, the vias and via rules that touch
+them and the lines that name them. ``make check-gds-layers`` finds no shape
+above M7 in the routed GDS (run signoff-2).
+
 Power feed
 ----------
 
-VDD and VSS enter the block only on its M7 straps, which run from the south
-to the north edge across the whole width (pairs of 0.544 um every 6.4 um,
-exact positions in the LEF abstract). With no layer
-above M7, the chip's M7 grid must continue those straps at the same x
-positions beyond the north and south edges, and that is the only place where
-current can enter. The figures below are per rail, against 3% of 0.70 V
-(21 mV), with the macros at 174 mW and about 30 mW in the cells.
+``VDD`` and ``VSS`` enter the block only on its M7 straps, 0.544 um wide,
+which run from 0.261 um above the south edge to 0.261 um below the north
+edge. ``VDD`` and ``VSS`` alternate every 3.2 um, so each rail has a strap
+every 6.4 um, at the x positions of the LEF abstract. The limit is 3% of
+0.70 V, 21 mV, per rail.
 
-========================================================  ==============
-Feed                                                      Expected drop
-========================================================  ==============
-Along the full length of every M7 strap (sign-off)        3 mV, 0.5%
-Only at the strap ends, planned grid and floorplan        19 mV, 2.6%
-Only at the strap ends, routed layout (measured)          48 mV, 6.9%
-========================================================  ==============
+=========================================  ====================  ====================  ==========
+Feed                                       VDD                   VSS                   Run
+=========================================  ====================  ====================  ==========
+Along the full length of every strap       18.7 mV, 2.67%        15.0 mV, 2.14%        signoff-2
+(sign-off)
+Only at the north and south strap ends     48.2 mV, 6.9%         49.3 mV, 7.05%        signoff-2
+(``make check-ir-edge``)
+As above, cells with their wire load       51.1 mV, 7.3%         52.4 mV, 7.5%         ir-edge-1
+=========================================  ====================  ====================  ==========
 
-The first two rows are estimates, derived in Heulandite-PCR
-specification, Power grid and IR drop. The last row was measured on the
-routed layout by the project's own analysis, and sign-off's analysis fed
-along the straps measured 2.67%. Fed only at the strap ends, which is how
-the chip feeds it, the block does not meet the limit. The top level should
-plan a feed over the block or budget the larger drop. The block's 3% is counted from its north and south edges. The
-chip's drop up to those edges adds to it and is budgeted at the top.
+Sign-off feeds every strap along its whole length, and then the block meets
+its limit. A chip whose stack ends at M7 can only join the straps where they
+reach the north and south edges, and fed that way the block drops more than
+twice its limit, because the current of the central channel's register files
+and cells must run north to south along M7 and M5 (worst pin at the FIFO's
+register file, 51 um below the north edge). The run signoff-2 priced the
+cells without their wire load, and run ir-edge-1 added it.
+
+The block stays within 3% when every ``VDD`` strap is fed at points at most
+61 um apart and every ``VSS`` strap at points at most 59 um apart, the two
+ends included (run ir-edge-1, ``make ir-feed-pitch``). With the edges that
+means two rows of feed points between them, for example at about 58 um and
+116 um from the south edge, which gives 20.1 mV on ``VDD`` and 20.4 mV on
+``VSS``. One row at mid height leaves 28.1 mV and 29.3 mV. The top must
+therefore feed the straps at that spacing or budget the larger drop. The
+block's 3% is counted from its feed points, and the chip's own drop up to
+them adds to it.
+
+Estimates
+---------
+
+The kit's SRAM and register file views are typical only, and the same view
+stands at SS, TT and FF, with twice the cells' derate. Every figure that
+rests on them is an estimate: the slack of paths into and out of the
+macros, in the flat timing and in the timing model, the block's power
+(253.4 mW on the workload at TT, of which 235.1 mW in the macros, run
+signoff-2) and both drops above. The macros have no layout in the kit, so the
+GDS holds them as empty cells.
