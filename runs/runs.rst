@@ -16,6 +16,7 @@ route-1      GDS            +168 / +278     0          +3.2  17 edges     0     
 signoff-1    sign-off       +183            0          +5.7  n/a          0     9,495     signoff_1.rst
 signoff-2    sign-off       +161            0          +4.3  n/a          0     9,303     signoff_2.rst
 ir-edge-1    IR analysis    n/a             n/a        n/a   n/a          n/a   9,303     ir_edge.rst
+handoff-1    hand-off views n/a             n/a        n/a   n/a          n/a   n/a       handoff_1.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
