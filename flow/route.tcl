@@ -23,10 +23,14 @@ if {$step eq "global"} {
     report_stage 7_groute_unrepaired
 
     # repair on the global routes at SS and FF
+    # Hold aims at 15 ps because detailed routing takes back up to 6 ps, and
+    # buffers added here are routed with everything else. The ECO round's
+    # padding has to fit into a routed layout, and a round that leaves
+    # violations is taken back.
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 15
     detailed_placement
     global_route -end_incremental -congestion_report_file $layout/reports/7_groute.congestion.rpt
     check_placement -verbose

@@ -17,6 +17,8 @@ signoff-1    sign-off       +183            0          +5.7  n/a          0     
 signoff-2    sign-off       +161            0          +4.3  n/a          0     9,303     signoff_2.rst
 ir-edge-1    IR analysis    n/a             n/a        n/a   n/a          n/a   9,303     ir_edge.rst
 handoff-1    hand-off views n/a             n/a        n/a   n/a          n/a   n/a       handoff_1.rst
+r13-map      global route   +55 / +258      0          n/a   84 edges     n/a   9,291     placement_2.rst
+hold-1       GDS            +160            0          +12.6 79 edges     0     9,558     hold_1.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
