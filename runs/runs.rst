@@ -19,6 +19,7 @@ ir-edge-1    IR analysis    n/a             n/a        n/a   n/a          n/a   
 handoff-1    hand-off views n/a             n/a        n/a   n/a          n/a   n/a       handoff_1.rst
 r13-map      global route   +55 / +258      0          n/a   84 edges     n/a   9,291     placement_2.rst
 hold-1       GDS            +160            0          +12.6 79 edges     0     9,558     hold_1.rst
+signoff-3    sign-off       +166            0          +2.4  n/a          0     9,303     signoff_3.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with

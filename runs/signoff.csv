@@ -6,11 +6,11 @@ heulandite,core_area_um2,60581.2
 heulandite,die_area_um2,60769.3
 heulandite,excepted_endpoints,112
 heulandite,exceptions,34
-heulandite,hold_slack_ns,0.004296
+heulandite,hold_slack_ns,0.002394
 heulandite,max_delays_ns,1
 heulandite,period_ns,1.25
-heulandite,power_mw,253.399
-heulandite,setup_slack_ns,0.16065
+heulandite,power_mw,253.209
+heulandite,setup_slack_ns,0.166034
 heulandite,synth_cells,43373
 heulandite,timed_endpoints,54934
 heulandite,wire_length_um,1.07375e+06
