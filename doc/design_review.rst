@@ -128,8 +128,9 @@ Coverage marked open rests on a run that does not exist yet.
      - Demand counted per pin band. Each pin channel is sized for all 256
        read bits of a slot to run vertically, and the slot registers are
        left to the placer.
-     - M6 count per pin band and congestion report of the global route
-       stage; detailed routing ended with no violation (``make final``)
+     - M6 count per pin band and per gcell row at global route (run
+       r13-map: south read band 102% of adjusted capacity, north bands 75
+       to 93%); detailed routing ended with no violation (run signoff-3)
    * - R14
      - The slack of the third aggressor page was given as 650 and 850 cycles.
      - minor

@@ -777,8 +777,14 @@ North write    561          56%
 North control  104          89%
 =============  ===========  ==================
 
-The south read band and the tier gap have no room left, and detailed
-routing, which has not been run, will show whether they close.
+The south read band and the tier gap had no room left at global route,
+and detailed routing closed them with no violation (runs route-1 and
+signoff-3). Counted per gcell row on the global route of signoff-2 (run
+r13-map), the south tier's read band stands at 102% of the router's
+adjusted M6 capacity at the busier channel edge, its write band at 100%
+and the tier gap at 94%, while the north tier's bands stand at 75 to 93%.
+Spreading the south slot registers over the channel height would move
+read bits onto full tracks, so the remedy of R13 was not tried again.
 
 Taps are inserted every 25 um with an endcap at every row end, also in the
 short row segments of the pin channels.
@@ -935,10 +941,12 @@ As built, the macro clock pins are taken off before the register trees are
 built and then get their own branch. The ``core_clk`` branch starts behind
 the register tree's root buffer and the ``hub_clk`` branch at the port,
 because a ``core_clk`` branch from the port led the registers by about
-160 ps. On the routed layout the macros lead the registers by 105.7 ps at
-least on ``core_clk`` at SS and 61.3 ps at FF, and on ``hub_clk`` by 79.1 ps
-at SS and 43.5 ps at FF. The last is under the 50 ps planned here but over
-the 30 ps that hold needs, and hold passes at every corner.
+160 ps. On the routed layout with the hold repair aimed at 15 ps (run
+hold-1) the macros lead the registers by at least 90.1 ps on ``core_clk``
+at SS and 49.5 ps at FF, and on ``hub_clk`` by 78.6 ps at SS and 47.2 ps at
+FF. The FF figures are a little under the 50 ps planned here but well over
+the 30 ps that hold needs. The worst macro input has 34 ps of hold slack at
+FF, and the worst hold paths of the block are scan hops between flops.
 
 Every register bank with an enable sits behind a clock-gate wrapper around
 ``ICGx1_ASAP7_75t_L``, whose ``SE`` pin takes ``scan_en``. LVT is the base
@@ -1021,11 +1029,24 @@ its sideband, and that every flag is set within the interface's bound.
        table writes and resets of either or both domains, with random egress
        back-pressure
 
+The errors run also sends the error-flag bound's worst case (a full FIFO
+ending in eight three-beat pages, then a reserved kind, at eight clock
+phases) and prints ``FIGURE error_flag_cycles``, 79 core cycles against the
+bound of 80. A second bench, ``tb/hl_deadlock_tb.sv`` (``make
+check-deadlock-flag``), forces the scoreboard into the deadlock condition,
+which no legal stream reaches, and checks that ``irq_error[3]`` rises three
+core cycles after it and holds until a core reset.
+
 The sign-off bench run passes all twelve and gives ``wordline_cycles`` 2,048
-and ``lanes`` 256. Its mutant check catches 25 of 30 mutants against 85%
-needed, which stands as pending. The survivors are in the credit link's
-step enable, a tracker address pin and the scoreboard's victim search and
-page match.
+and ``lanes`` 256 (run signoff-3). Its mutant check catches 28 of 30 mutants
+against 85% needed and 20 of 20 in control logic. The two survivors, the
+credit link's step enable in the first cycle of a core flush and the
+scoreboard's page match of slot 7 in queue entry 0, change state that no
+legal input lets reach an output. The testbench notes give the argument for
+each. An equivalence job for the first (``make
+mutant-proof-credit-step``) proves the mutant's netlist equal to the
+mutated RTL but ends without an answer when comparing it with the RTL, so
+neither survivor is proved unobservable.
 
 ``make model`` runs the two Murphi models (not in CI). Their results and
 what each leaves out are in the model directory's notes.
@@ -1090,6 +1111,10 @@ synthesized netlist (``make check-reset-x``), starting utilization and the
 SLVT share, the grid's share of M6 and M7 tracks
 (``make check-grid-tracks``), the floorplan and scan targets
 (``make check-floorplan``) and the absence of shapes above M7
-(``make check-gds-layers``, which waits for the routed GDS). The edge-fed IR
-analysis has no script yet. The constraints set no slew limit on clock
-paths, so none is measured.
+(``make check-gds-layers``, which waits for the routed GDS), the drop fed
+only at the M7 strap ends (``make check-ir-edge``), and the hand-off views:
+the LEF abstract and the pin order against the final DEF and the timing
+model against the routed block (``make check-handoff-lef``,
+``check-handoff-pins`` and ``check-handoff-timing``). Each of these checks
+is seen to fail on a bad input kept in ``tests/cases``. The constraints set
+no slew limit on clock paths, so none is measured.
