@@ -5,8 +5,8 @@ The controller carries two instances of ``heulandite``, each between the
 write-cache hub and eight of the sixteen channel engines. The block is a hard
 macro on ASAP7 with the stack cut to M7, 348.408 x 174.420 um, with every
 signal port on its north edge and its supply pins on the M7 straps. It is
-routed, and the whole sign-off run on the final layout (run signoff-2) gave
-SIGNOFF PASS with one of our own checks failing, the drop of a grid fed only
+routed, and the whole sign-off run of release 1.0 on the final layout (run
+release-1) gave SIGNOFF PASS with one of our own checks failing, the drop of a grid fed only
 at the strap ends (see Power feed). The port behaviour is in Heulandite-PCR
 interface, and these notes cover what we hand over and what the block
 expects of the top level.
@@ -64,7 +64,7 @@ ends at M7 leaves the top no layer to cross the block on. The top reaches the
 signal ports at the north edge on M5 and the supply straps on M7.
 ``make check-handoff-lef`` holds the abstract to the final DEF (outline,
 every port's name, direction, layer and position, the supply straps, and no
-layer above M7), and it passed in run handoff-1.
+layer above M7), and it passed in runs handoff-1 and release-1.
 
 The timing model covers ``func`` only. Shift mode at the top needs the
 netlist with its SPEF. In the model, port timing counts from the block's
@@ -87,15 +87,15 @@ the model in a one-instance wrapper under the same constraints, and it
 compares every port's worst setup and hold slack. Our budgets count from the
 block's mean register clock arrival, which the wrapper does not have, so the
 model's slack is first moved by the clock arrival of the register nearest
-that mean (late for setup, early for hold). Run handoff-1 measured:
+that mean (late for setup, early for hold). Run release-1 measured:
 
 =======  ===================  =======================================  ==========
 Corner   Port checks          Largest difference                       Mean
          compared                                                      difference
 =======  ===================  =======================================  ==========
-SS       1,144                +4.0 ps (``m_axis_tdata[185]`` setup)    2.5 ps
-TT       1,144                +4.4 ps (``scan_out[2]`` setup)          2.9 ps
-FF       1,144                +3.8 ps (``scan_out[2]`` setup)          2.8 ps
+SS       1,144                +3.7 ps (``m_axis_tdata[185]`` setup)    2.2 ps
+TT       1,144                +3.8 ps (``m_axis_tdata[92]`` setup)     2.6 ps
+FF       1,144                +3.6 ps (``m_axis_tdata[88]`` setup)     2.6 ps
 =======  ===================  =======================================  ==========
 
 Three ports are not compared. ``scan_en`` is held at 0 in ``func`` and is
@@ -103,8 +103,8 @@ timed on neither side. The reset inputs are bounded by ``set_max_delay
 -ignore_clock_latency`` to 1,000 ps up to their first synchronizer stage, a
 bound that no Liberty arc can hold, so the model gives them an ordinary setup
 arc against the clock period. The top must not read those two arcs as the
-bound. Flat, the bound is met with 513.9 ps to spare on ``core_rst_n`` and
-677.8 ps on ``hub_rst_n`` at SS, and the synchronizers take a reset edge at
+bound. Flat, the bound is met with 517.5 ps to spare on ``core_rst_n`` and
+673.5 ps on ``hub_rst_n`` at SS (run release-1), and the synchronizers take a reset edge at
 any time.
 
 Ports
@@ -191,13 +191,13 @@ other, and the block needs no phase relation between them. The top should
 balance each clock so that its own registers at the block's ports get the
 clock when the block's registers do. The figures below are the clock's
 arrival after the block's clock port, measured on the final DEF with its
-SPEF in one session per corner (run handoff-1). Early and late are the
+SPEF in one session per corner (run release-1). Early and late are the
 arrivals with the 5% derates. The port registers are those that capture an
 input or launch an output, and the reference register is the one nearest the
 mean, from which the budgets count. The macros get their clock ahead of the
 registers on a branch of their own.
 
-.. list-table:: Clock arrival after the clock port in ps, early to late (run handoff-1)
+.. list-table:: Clock arrival after the clock port in ps, early to late (run release-1)
    :header-rows: 1
    :widths: 10 12 22 20 18 18
 
@@ -209,50 +209,50 @@ registers on a branch of their own.
      - Macros
    * - SS
      - ``core_clk``
-     - 325.6 / 374.5 / 431.8
-     - 325.6 to 401.3
-     - 345.5 to 403.5
-     - 232.0 to 281.9
+     - 325.2 / 373.7 / 430.0
+     - 325.2 to 403.2
+     - 347.6 to 399.8
+     - 233.7 to 282.4
    * - SS
      - ``hub_clk``
-     - 172.5 / 190.6 / 208.8
-     - 173.4 to 208.8
-     - 175.1 to 206.1
-     - 100.3 to 115.3
+     - 170.1 / 188.0 / 206.6
+     - 170.3 to 206.6
+     - 172.7 to 203.3
+     - 98.3 to 113.4
    * - TT
      - ``core_clk``
-     - 239.7 / 276.3 / 317.4
-     - 239.7 to 296.7
-     - 256.0 to 296.6
-     - 170.5 to 210.3
+     - 239.4 / 275.5 / 315.5
+     - 239.4 to 295.0
+     - 255.7 to 295.4
+     - 171.5 to 210.5
    * - TT
      - ``hub_clk``
-     - 125.6 / 139.4 / 153.2
-     - 126.5 to 153.2
-     - 128.6 to 150.4
-     - 71.6 to 82.2
+     - 124.0 / 137.4 / 151.3
+     - 124.1 to 151.3
+     - 126.5 to 148.2
+     - 70.0 to 80.8
    * - FF
      - ``core_clk``
-     - 189.4 / 221.7 / 256.8
-     - 189.4 to 238.9
-     - 206.3 to 237.1
-     - 136.2 to 170.9
+     - 190.6 / 220.9 / 255.1
+     - 190.6 to 237.1
+     - 205.6 to 236.2
+     - 136.7 to 170.9
    * - FF
      - ``hub_clk``
-     - 98.9 / 110.7 / 122.1
-     - 100.2 to 122.1
-     - 102.4 to 119.3
-     - 55.6 to 63.6
+     - 97.8 / 109.0 / 120.6
+     - 98.2 to 120.6
+     - 100.7 to 117.4
+     - 54.3 to 62.5
 
 The registers are the 10,801 flops on ``core_clk`` and the 390 on
 ``hub_clk``. The port registers are those behind the stream, credit and
 error ports. Two inputs also end at an element clocked earlier than any
 register, which we take to be a clock-gate enable: the worst setup path of
-``s_axis_tvalid`` sees its clock at 86.7 ps and that of ``m_axis_tready`` at
-248.4 ps at SS (63.8 and 182.6 ps at TT, 51.3 and 145.9 ps at FF). The model
+``s_axis_tvalid`` sees its clock at 84.5 ps and that of ``m_axis_tready`` at
+249.1 ps at SS (62.1 and 180.3 ps at TT, 49.8 and 147.4 ps at FF). The model
 holds all of this in its arcs, so a top that times the block by its model
 needs these figures only to balance its own clock. For example, at SS a hub
-register whose clock arrives 190.6 ps after that at the block's ``hub_clk``
+register whose clock arrives 188.0 ps after that at the block's ``hub_clk``
 port is aligned with the block's mean and has the 450 ps budget for setup.
 Each picosecond by which it is clocked earlier adds to its setup slack and
 takes from its hold slack.
@@ -331,7 +331,7 @@ the script does the same on its own::
 It copies the technology LEF, the KLayout technology and layer files, the RC
 settings and the track definitions, and drops only whole layers, the vias and via rules that touch
 them and the lines that name them. ``make check-gds-layers`` finds no shape
-above M7 in the routed GDS (run signoff-2).
+above M7 in the routed GDS (run release-1, 1,081,120 shapes on 40 layers).
 
 Power feed
 ----------
@@ -345,11 +345,10 @@ every 6.4 um, at the x positions of the LEF abstract. The limit is 3% of
 =========================================  ====================  ====================  ==========
 Feed                                       VDD                   VSS                   Run
 =========================================  ====================  ====================  ==========
-Along the full length of every strap       18.7 mV, 2.67%        15.0 mV, 2.14%        signoff-2
+Along the full length of every strap       18.7 mV, 2.67%        15.0 mV, 2.14%        release-1
 (sign-off)
-Only at the north and south strap ends     48.2 mV, 6.9%         49.3 mV, 7.05%        signoff-2
+Only at the north and south strap ends     51.2 mV, 7.32%        52.6 mV, 7.51%        release-1
 (``make check-ir-edge``)
-As above, cells with their wire load       51.1 mV, 7.3%         52.4 mV, 7.5%         ir-edge-1
 =========================================  ====================  ====================  ==========
 
 Sign-off feeds every strap along its whole length, and then the block meets
@@ -357,14 +356,15 @@ its limit. A chip whose stack ends at M7 can only join the straps where they
 reach the north and south edges, and fed that way the block drops more than
 twice its limit, because the current of the central channel's register files
 and cells must run north to south along M7 and M5 (worst pin at the FIFO's
-register file, 51 um below the north edge). The run signoff-2 priced the
-cells without their wire load, and run ir-edge-1 added it.
+register file, 51 um below the north edge). Runs before ir-edge-1 priced the
+cells without their wire load, and gave about 3 mV less.
 
 The block stays within 3% when every ``VDD`` strap is fed at points at most
 61 um apart and every ``VSS`` strap at points at most 59 um apart, the two
-ends included (run ir-edge-1, ``make ir-feed-pitch``). With the edges that
+ends included (``make ir-feed-pitch`` on the layout of run release-1, the
+same figures as run ir-edge-1 on the layout before it). With the edges that
 means two rows of feed points between them, for example at about 58 um and
-116 um from the south edge, which gives 20.1 mV on ``VDD`` and 20.4 mV on
+116 um from the south edge, which gives 20.2 mV on ``VDD`` and 20.4 mV on
 ``VSS``. One row at mid height leaves 28.1 mV and 29.3 mV. The top must
 therefore feed the straps at that spacing or budget the larger drop. The
 block's 3% is counted from its feed points, and the chip's own drop up to
@@ -378,5 +378,5 @@ stands at SS, TT and FF, with twice the cells' derate. Every figure that
 rests on them is an estimate: the slack of paths into and out of the
 macros, in the flat timing and in the timing model, the block's power
 (253.4 mW on the workload at TT, of which 235.1 mW in the macros, run
-signoff-2) and both drops above. The macros have no layout in the kit, so the
+release-1) and both drops above. The macros have no layout in the kit, so the
 GDS holds them as empty cells.
