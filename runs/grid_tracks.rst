@@ -94,3 +94,13 @@ Not covered
 The share counts tracks blocked by the grid, not the signal wires that then use the rest. The
 routed use of M6 per pin band is in the placement record, and detailed routing of this run ended
 with no violations.
+
+Release layout
+--------------
+
+The final DEF of run release-1, the whole run of release 1.0 on a clean checkout of 21fd390,
+carries the same straps, and ``make check-grid-tracks`` gives the same figures::
+
+    M6     horizontal    0.064     54   2725    378   13.9%     20%  pass
+    M7     vertical      0.064    109   5444   1199   22.0%     25%  pass
+    GRID-TRACKS PASS: every layer within its budget

@@ -130,3 +130,38 @@ Not covered
 The kit ships no GDS for the three memories, so the 22 macro instances are empty cells in this
 GDS, and the check sees none of their contents. Their LEFs draw on M1 to M4 only. The top level
 merges the memories' own layout, and a check of the merged GDS is left to it.
+
+Release layout
+--------------
+
+The GDS of run release-1, the whole run of release 1.0 on a clean checkout of 21fd390, passes the
+same check. Its metal and via layers, with the shapes also counted once per placement::
+
+    build/layout/heulandite.gds: 191 cells, top heulandite
+       layer  name                        shapes      placed
+      19/0    M1 drawing                    4809     1235090
+      19/2    M1 label                         2           2
+      19/251  M1 pin                        1041      668673
+      20/0    M2 drawing                  327426      980101
+      20/2    M2 label                         2           2
+      20/251  M2 pin                          57       31263
+      21/0    V1 drawing                   22083     1809886
+      25/0    V2 drawing                      31      381897
+      30/0    M3 drawing                  279762      753302
+      35/0    V3 drawing                      22      193825
+      40/0    M4 drawing                  140408      422997
+      45/0    V4 drawing                      34      779954
+      50/0    M5 drawing                  154837      362768
+      50/2    M5 label                       577         577
+      50/251  M5 pin                         577         577
+      55/0    V5 drawing                      20      156440
+      60/0    M6 drawing                   86583      256243
+      60/2    M6 label                         2           2
+      60/251  M6 pin                         108         108
+      65/0    V6 drawing                       7      104845
+      70/0    M7 drawing                   45300      135428
+      70/2    M7 label                         2           2
+      70/251  M7 pin                         109         109
+    GDS-LAYERS PASS: 1081120 shapes (18795604 placed) on 40 layers, none above the top metal
+
+No layer above M7 (70) holds a shape, and the reduced layer map names every layer present.
