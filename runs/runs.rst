@@ -20,10 +20,12 @@ handoff-1    hand-off views n/a             n/a        n/a   n/a          n/a   
 r13-map      global route   +55 / +258      0          n/a   84 edges     n/a   9,291     placement_2.rst
 hold-1       GDS            +160            0          +12.6 79 edges     0     9,558     hold_1.rst
 signoff-3    sign-off       +166            0          +2.4  n/a          0     9,303     signoff_3.rst
+release-1    sign-off       +167            0          +12.1 n/a          0     9,558     release_1.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
 ideal clocks on global-route wires. Route and sign-off slack is extracted and propagated, and
 sign-off gives one worst slack over both clocks. signoff-1 failed on gatesim, ir and record;
-signoff-2 gave SIGNOFF PASS, with the project's edge-fed IR check failing. Overflow counts the gcell edges over their adjusted
-capacity; every one still had free tracks.
+signoff-2, signoff-3 and release-1 gave SIGNOFF PASS, with the project's edge-fed IR check
+failing. Overflow counts the gcell edges over their adjusted capacity; every one still had free
+tracks.

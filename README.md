@@ -8,63 +8,75 @@ wordline leaves at 800 MHz as its three data pages and a compensation page that 
 its verify-step offset from a 64-entry table. The block is one flat level, `heulandite`, on ASAP7
 with the metal stack cut to M7.
 
-![Placed block: sixteen page-buffer macros in two tiers, the central channel with the FIFO and tracker macros, and the north-edge pins](runs/placement.png)
+![Routed block: sixteen page-buffer macros in two tiers, the central channel with the FIFO and tracker macros, and the north-edge pins](runs/routed.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`; integration notes for the
 controller's top level are in `doc/integration.rst`, and the design review table in
 `doc/design_review.rst`.
 
-## Status
+## Release 1.0
 
-The block is **not signed off**. The sign-off command gives SIGNOFF PASS on the routed design
-(28 checks passed, the rest not applicable), but one of the project's own checks fails: fed only
-at the north and south ends of its M7 straps, which is how the chip's M7 grid can join a block
-whose stack ends at M7, the grid drops 48 mV (6.9%) against the 3% limit. No grid inside the
-track budgets came under about 44 mV, so this needs a feed over the block. It stands in
-`signoff/pending`. The RTL is frozen at commit 146d112, its last change; a later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
+This is release 1.0 of the block. Its figures come from run release-1, a whole
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 21fd390
+(`runs/release_1.rst`); the commits after it change only documents and run records. The RTL
+is frozen at commit 146d112, and a later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message. The outline is fixed with it: a die of
+348.408 x 174.420 um (60,769 um2, ratio 1.998), held by a goal of the specification's limits.
 
-The outline is fixed at RTL freeze: a die of 348.408 x 174.420 um (60,769 um2, ratio
-1.998), held by a goal of the specification's limits; the core stops one row short of the north and south edges. The synthesized cell area of
-6,888 um2 over the core area outside the macros gives a starting utilization of 46.0%.
+What is signed off: the sign-off command gives SIGNOFF PASS on the reduced stack (it reads the
+layout through the M1 to M7 technology LEF that make builds), in both modes and at SS, TT and
+FF, and every project check passes but one. The block as a whole is **not signed off**,
+because the project's edge-fed IR check fails: fed only at the north and south ends of its M7
+straps, which is where a chip grid that also ends at M7 can join them, the block drops 51.2 mV
+(7.3%) on VDD and 52.6 mV (7.5%) on VSS against 21 mV. The cause is the north-south path through
+M7 and M5 to the FIFO's register files in the central channel. The best grid inside the track
+budgets, tried on the same placement, gives 41.6 mV, and every strap at its widest 30.6 mV. The
+block stays within 3% only if the chip feeds every M7 strap at points at most 61 um apart on
+VDD and 59 um on VSS (`runs/ir_edge.rst`). The item stands in `signoff/pending`.
+On the same build, `signoff run signoff/heulandite.toml --release` gave SIGNOFF PASS (29
+checks passed, its figures within 2% of `runs/signoff.csv`) and listed nothing open; the
+edge-fed drop is the project's own check, which the command does not judge.
+
+Other open points, each written down in its record: mutants 8 and 28 survive (neither can be
+exposed by a legal input, and the equivalence job for mutant 8 ended without an answer, see
+`tb/README.rst`); the SRAM macros have typical-only timing views, so paths through them, the
+power and the drops are estimates; the timing model covers the `func` mode only.
 
 ## Targets and measured results
 
-Figures of the whole sign-off run are from `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout of commit 2be0940 (run signoff-2, `runs/signoff_2.rst`), unless named otherwise.
+Run release-1 on commit 21fd390 unless named otherwise.
 
-| Target | Specification | Measured | Commit and run |
-|---|---|---|---|
-| Core clock | 800 MHz at SS, 0.63 V, 100 C | +160.7 ps setup slack, routed and extracted, 5% OCV | 2be0940, signoff-2 |
-| Hub clock | 1.0 GHz at SS | at least +160.7 ps (the worst path of both clocks is on `core_clk`) | 2be0940, signoff-2 |
-| Hold, every mode and corner | no negative slack | +4.3 ps at FF (func and shift) | 2be0940, signoff-2 |
-| Scan shift | 100 MHz | +519 ps setup at SS in `shift`; every chain shifts (`make check-scan`) | 2be0940, signoff-2 |
-| Throughput | 1,536 + 131,072 / LANES cycles a wordline | 2,048 cycles at LANES 256 (`FIGURE wordline_cycles`) | 2be0940, signoff-2 |
-| Engine lanes | 128 to 256 | 256 | 2be0940, signoff-2 |
-| Size | about 50,000 instances | 43,373 cells synthesized, 63,035 placed with taps, fill aside | 2be0940, signoff-2 |
-| Outline | near 2:1 at 46% starting utilization | 348.408 x 174.420 um, 1.998, 46.0% | 2be0940, signoff-2 (`make check-floorplan`) |
-| Pins | ingress, credits, egress on the north edge | 577 ports on the north edge in the order file's order | 2be0940, signoff-2 (`make check-floorplan`) |
-| SLVT share | at most 32% of cells | 0.7% of the final netlist | 2be0940, signoff-2 (`make check-slvt`) |
-| Signal layers | M2 to M7 | no wire above M7; no GDS shape above M7 (`make check-gds-layers`) | 2be0940, signoff-2 |
-| Grid tracks | M6 at most 20%, M7 at most 25% | 13.9% of M6, 22.0% of M7 (`make check-grid-tracks`) | 2be0940, signoff-2 |
-| Static IR drop, fed along the M7 straps | 3% per rail | 2.67% VDD (18.7 mV), 2.14% VSS; estimate, macros typical-only | 2be0940, signoff-2 |
-| Static IR drop, fed at the strap ends | 3% per rail | 6.9% VDD (48.2 mV), 7.0% VSS: **fails** (`make check-ir-edge`) | 2be0940, signoff-2 |
-| Clock slew at registers | 60 ps at TT | 57.3 ps | 2be0940, signoff-2 |
-| Routing and DRC | no violation | 0 router violations, 0 DRC markers beyond a stock block's | 2be0940, signoff-2 |
-| Power | for information | 253.4 mW on the workload at TT (macros 235.1 mW) | 2be0940, signoff-2 |
-| Coverage | 90% of lines and branches | 100% / 100% | 2be0940, signoff-2 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 2be0940, signoff-2 |
-| Equivalence | netlist equal to RTL | proved: synthesized and final netlists | 2be0940, signoff-2 |
-
-Timing views of the SRAM macros are typical only, so paths that touch them, the power and the
-drop are estimates. Sign-off reads the layout with the kit's technology LEF; the reduced stack is
-held by the flow, which builds and uses the M7 technology from the first run, by sign-off's
-top-layer limit and by the GDS layer check.
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock | 800 MHz at SS, 0.63 V, 100 C | +167.3 ps setup slack, routed and extracted on the reduced stack, 5% OCV |
+| Hub clock | 1.0 GHz at SS | at least +167.3 ps (the worst path of both clocks is on `core_clk`) |
+| Hold, every mode and corner | no negative slack | +12.1 ps at FF, +22.7 ps at TT, +32.9 ps at SS (func and shift alike) |
+| Scan shift | 100 MHz | +520.5 ps setup at SS in `shift`; all eight chains shift (`make check-scan`) |
+| Throughput | 1,536 + 131,072 / LANES cycles a wordline | 2,048 cycles at LANES 256 (`FIGURE wordline_cycles`) |
+| Engine lanes | 128 to 256 | 256 |
+| Size | about 50,000 instances | 43,373 cells synthesized, 66,137 placed with taps, fill aside |
+| Outline | near 2:1 at 46% starting utilization, fixed at RTL freeze | 348.408 x 174.420 um (60,769 um2), 1.998, 46.0% |
+| Pins | ingress, credits, egress on the north edge | 577 ports on the north edge in the order file's order (`make check-floorplan`, `make check-handoff-pins`) |
+| Port skew | at most 62.5 ps and 50 ps at the port registers (sign-off's bar) | 26.6 ps on `core_clk`, 4.7 ps on `hub_clk` at SS |
+| SLVT share | at most 32% of cells | 0.7% of the final netlist (476 of 66,137) |
+| Signal layers | M2 to M7 | no wire above M7; 1,081,120 GDS shapes on 40 layers, none above M7 (`make check-gds-layers`) |
+| Grid tracks | M6 at most 20%, M7 at most 25% | 13.9% of M6, 22.0% of M7 (`make check-grid-tracks`, `runs/grid_tracks.rst`) |
+| Static IR drop, fed along the M7 straps | 3% per rail | 2.67% VDD (18.7 mV), 2.14% VSS; estimate, macros typical-only |
+| Static IR drop, fed at the strap ends | 3% per rail | 7.32% VDD (51.2 mV), 7.51% VSS (52.6 mV): **fails** (`make check-ir-edge`) |
+| Clock slew at registers | 60 ps at TT | 46.2 ps |
+| Routing and DRC | no violation | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean |
+| Power | for information | 253.4 mW on the workload at TT (macros 235.1 mW), estimate |
+| Coverage | 90% of lines and branches | 100% / 100% |
+| Mutants | 85% of the draw, 70% in control logic | 28 of 30, 20 of 20 |
+| Equivalence | netlist equal to RTL | proved: synthesized and final netlists |
+| Error-flag bound | 80 core cycles | 79 at its worst case (`FIGURE error_flag_cycles`) |
+| Hand-off views | LEF, timing model, GDS, pin order | LEF and pin order match the final DEF; the model is within 3.8 ps of the routed block at SS, TT and FF against 8 ps allowed (`make check-handoff-*`) |
 
 ## Building and testing
 
 Every result is rebuilt by make from this checkout and the installed tools; the tools and the
 step each runs are listed in `tools/README.rst`. Sign-off is the machine's `signoff` command,
-configured in `signoff/heulandite.toml`.
+which the project needs installed, configured in `signoff/heulandite.toml`.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -73,13 +85,16 @@ The test command, which CI runs through `.ci/run`, is:
 It runs sign-off's lock, design, bench, coverage and mutants checks, synthesis with its own
 checks, the layout through placement, equivalence of the placed netlist, sign-off's early
 checks on the placed DEF, and the project's floorplan, scan, reset, grid and fault checks. It
-passed on a clean clone of commit dd4d77f in 6 minutes.
+passed on a clean clone of commit 21fd390 in 9 minutes.
 
-Other targets: `make model` runs the Murphi models of the slot, credit and release protocol
-(outside CI, about five minutes), `make synth-lanes` repeats the LANES comparison, `make signoff` rebuilds the
-block to GDS (about 12 minutes) and runs the whole sign-off (about 30 minutes) with the project's
-own checks, and `make handoff` writes the hand-off views (LEF abstract, Liberty and SPEF for SS,
-TT and FF, netlist and SDC) into `build/handoff/`.
+`make signoff` rebuilds the block to GDS (about 12 minutes), runs the whole sign-off (about 35
+minutes) and then the project's own checks: SLVT share, floorplan, scan shift, grid tracks,
+four-state reset, GDS layers, the edge-fed drop, the hand-off views with their checks, and the
+deadlock-flag bench, each check with its bad input where it has one. `make handoff` alone writes
+the hand-off views into `build/handoff/`: the GDS, the LEF abstract, Liberty and SPEF for SS,
+TT and FF, the netlist, the SDC of each mode, the stack-reduction script and the pin order.
+`make model` runs the Murphi models of the slot, credit and release protocol (outside CI,
+about five minutes), and `make ir-feed-pitch` searches the feed spacing along the M7 straps.
 
 ## Repository
 
@@ -87,10 +102,10 @@ TT and FF, netlist and SDC) into `build/handoff/`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | the self-checking testbench and its pending list |
+| `tb/` | the self-checking testbench, the deadlock-flag bench, the bench notes and the pending list |
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | stack reduction, floorplan, pins, grid, scan, placement and routing scripts |
+| `flow/` | stack reduction, floorplan, pins, grid, scan, placement, routing and hand-off scripts |
 | `tools/` | the make include and scripts that name the tools |
 | `scripts/`, `tests/` | the project's own checks and their bad inputs |
 | `signoff/` | sign-off configuration, locked limits and pending items |
