@@ -75,6 +75,11 @@ mV with a single row at mid height)::
     FEED-PITCH VDD: within 21.0 mV for every P up to 61.0 um
     FEED-PITCH VSS: within 21.0 mV for every P up to 59.0 um
 
+The layout carries only the reduced stack. The final DEF names no layer or via above M7, its 19
+generated vias come from the reduced LEF's rules ``M2_M1``, ``M6_M5widePWR1p152`` and ``M7_M6``,
+and sign-off built its database from that DEF and the reduced LEF alone. The GDS layer check
+above covers the streamed layout.
+
 Not run here: the Murphi models (``make model``), which no build input of this run changed, and
 the equivalence job on mutant 8, which ended without an answer (``tools/mutants.rst``). Paths
 through the macros, the power and both drops rest on the macros' typical-only views.
