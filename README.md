@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs sign-off's lock, design, bench, coverage and mutants checks, synthesis with its own
 checks, the layout through placement, equivalence of the placed netlist, sign-off's early
 checks on the placed DEF, and the project's floorplan, scan, reset, grid and fault checks. It
-passed on a clean clone of commit 21fd390 in 9 minutes.
+passed on clean clones of commits 21fd390 (9 minutes) and 4eeaf78 (7 minutes).
 
 `make signoff` rebuilds the block to GDS (about 12 minutes), runs the whole sign-off (about 35
 minutes) and then the project's own checks: SLVT share, floorplan, scan shift, grid tracks,
