@@ -33,6 +33,8 @@ include tools/tools.mk
 -include flow/abstract.mk
 -include flow/hold.mk
 -include tb/bench.mk
+-include eco/eco1/eco1.mk
+-include eco/eco1/model.mk
 
 # Synthesis
 
@@ -227,6 +229,7 @@ signoff: signoff-run
 	$(MAKE) check-gds-layers || echo check-gds-layers >> $(SIGNOFF_FAILED)
 	$(MAKE) check-ir-edge IR_DEF=$(FINAL_DEF) || echo check-ir-edge >> $(SIGNOFF_FAILED)
 	for check in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	$(MAKE) eco1-signoff || echo "ECO 1 (see $(ECO1_FAILED))" >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # What .ci/run calls: the testbench, synthesis and its own checks, the layout through global
@@ -235,6 +238,7 @@ signoff: signoff-run
 ci:
 	$(MAKE) check-tools
 	$(MAKE) signoff-function
+	$(MAKE) eco1-signoff-function
 	$(MAKE) synth check-bad-inputs
 	$(MAKE) place
 	$(MAKE) check-slvt SLVT_NETLIST=$(PLACED_NETLIST)
