@@ -279,14 +279,25 @@ dict for {source members} $groups {
     }
 }
 
-# cost of putting a piece between two chain neighbours, in database units
+# Cost of putting a piece between two chain neighbours, in database units: the
+# wire it adds, and 20 um for each hop between clock branches that it adds,
+# since such a hop carries the branches' skew into hold.
+set source_of {}
+foreach flop [concat $release_flops $new_flops] {
+    dict set source_of $flop [clock_source [[$flop findITerm CLK] getNet]]
+}
+set crossing_cost [expr {20 * $dbu}]
+
+proc crossings {a b} {
+    expr {[dict get $::source_of $a] ne [dict get $::source_of $b]}
+}
+
 proc hop_cost {before piece after} {
     set cost [distance_between $before [lindex $piece 0]]
-    if {$after ne ""} {
-        incr cost [distance_between [lindex $piece end] $after]
-        incr cost [expr {-[distance_between $before $after]}]
-    }
-    return $cost
+    incr cost [distance_between [lindex $piece end] $after]
+    incr cost [expr {-[distance_between $before $after]}]
+    set added [expr {[crossings $before [lindex $piece 0]] + [crossings [lindex $piece end] $after] - [crossings $before $after]}]
+    expr {$cost + $added * $::crossing_cost}
 }
 
 foreach piece [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $pieces] {
@@ -322,7 +333,7 @@ foreach piece [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}
     }
     [$after findITerm SI] connect $previous
     dict set chains $chain [linsert $members [expr {$position + 1}] {*}$order]
-    puts [format "eco1: %d flops into chain %d after %s (%.1f um of wire)" [llength $order] $chain \
+    puts [format "eco1: %d flops into chain %d after %s (cost %.1f um)" [llength $order] $chain \
         [[lindex $members $position] getName] [expr {$cost / double($dbu)}]]
 }
 

@@ -18,6 +18,9 @@ ECO1_FINAL_DEF := $(ECO1_LAYOUT)/heulandite.def
 ECO1_FINAL_NETLIST := $(ECO1_LAYOUT)/heulandite.v
 ECO1_FINAL_GDS := $(ECO1_LAYOUT)/heulandite.gds
 
+# Release 1.1's chains, named apart from SCAN_CHAINS, which the scan check takes for the ECO's own
+ECO1_BASE_CHAINS = $(LAYOUT_DIR)/scan_chains.tsv
+
 # New clock gates hang off the branch of the engine's table copies.
 ECO1_GATE_BRANCH := u_comp_engine.g_lanes*.u_table_gate.u_icg
 
@@ -57,15 +60,15 @@ define eco1_stage
 endef
 
 # the patched netlist with scan flops and the release's chains
-$(ECO1_LAYOUT)/target.v: flow/eco1_target.tcl flow/scan.tcl $(ECO1_SYNTH) $(SCAN_CHAINS)
+$(ECO1_LAYOUT)/target.v: flow/eco1_target.tcl flow/scan.tcl $(ECO1_SYNTH) $(ECO1_BASE_CHAINS)
 	mkdir -p $(ECO1_LAYOUT)/logs
-	LAYOUT_DIR=$(ECO1_LAYOUT) LAYOUT_INPUT=netlist LAYOUT_NETLIST=$(ECO1_SYNTH) ECO_CHAINS=$(SCAN_CHAINS) \
+	LAYOUT_DIR=$(ECO1_LAYOUT) LAYOUT_INPUT=netlist LAYOUT_NETLIST=$(ECO1_SYNTH) ECO_CHAINS=$(ECO1_BASE_CHAINS) \
 	  $(LAYOUT_RUN) flow/eco1_target.tcl > $(ECO1_LAYOUT)/logs/target.log 2>&1 \
 	  || { tail -30 $(ECO1_LAYOUT)/logs/target.log; exit 1; }
 
 $(ECO1_EDITED_DEF): flow/eco1_edit.tcl flow/scan.tcl flow/route_settings.tcl $(ECO1_LAYOUT)/target.v $(FINAL_DEF)
 	$(call eco1_stage,flow/eco1_edit.tcl,$(FINAL_DEF),10_eco1_route,ECO_TARGET=$(ECO1_LAYOUT)/target.v \
-	  ECO_CHAINS=$(SCAN_CHAINS) ECO_GATE_BRANCH="$(ECO1_GATE_BRANCH)")
+	  ECO_CHAINS=$(ECO1_BASE_CHAINS) ECO_GATE_BRANCH="$(ECO1_GATE_BRANCH)")
 
 # Setup aim of the ECO round (ps): the release's worst setup slack at SS in the flow's own reading
 # (140.3 ps at 9_eco), less 5 ps, which sign-off reads about 33 ps higher.
