@@ -353,8 +353,14 @@ What the hub must do
   for the last wordline of a flash block.
 * Spread successive runs over the eight channels. The block's full rate
   needs all eight channels draining.
-* Send a table write only while holding all nine credits, and rewrite the
-  table after every core reset.
+* Release 1.2: send a table write whenever the table should change. It
+  applies to every wordline whose UP follows it on the stream, and a held
+  wordline keeps the table it already has, so the channels need not drain
+  and no credit is waited for. After a core reset, rewrite the newest table
+  before any page.
+* Release 1.1: send a table write only while holding all nine credits, and
+  rewrite the table after every core reset. A table write sent while pages
+  are held is dropped with the rule error.
 * After a hub reset alone, resend from the last page that it had sent
   completely, configuration packets included. The block discards that page
   if it had already arrived.
