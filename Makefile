@@ -35,6 +35,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include eco/eco1/eco1.mk
 -include eco/eco1/model.mk
+-include eco/eco1/mutants.mk
 
 # Synthesis
 
