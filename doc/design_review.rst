@@ -46,7 +46,8 @@ Coverage marked open rests on a run that does not exist yet.
        deadlock when a write waits between a victim's aggressor pages.
      - serious
      - A table write is applied only when no slot is allocated, otherwise
-       dropped with the rule error.
+       dropped with the rule error. This is the rule of release 1.1, which
+       ECO 1 replaces in release 1.2 (E1 to E4).
      - ``test=table``; ``test=workload`` starts with a table write
    * - R4
      - A reset of one domain broke the framing. After a hub reset the parser
@@ -179,3 +180,154 @@ Coverage marked open rests on a run that does not exist yet.
        track budgets gives 41.6 mV and every strap at its widest 30.6 mV,
        so 3% needs the chip to feed the M7 straps over the block, at points
        at most 58 um apart (61 um on VDD) on the layout of release 1.1.
+
+ECO 1 review
+------------
+
+Findings E1 to E13 came from a review of ECO 1, the offset table written in
+flight, before design work on it. The specification's section ECO 1: the
+offset table written in flight and the interface's rules for the offset
+table hold their fixes. The directed tests print their names as
+``table: NAME`` in the ``test=table`` run of the release 1.2 bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A bank stayed taken until its wordline's compensation page ended.
+       With a write right behind each of three UPs in a row at full rate,
+       the third write found both banks taken for 1,536 cycles, so it had
+       to wait or overwrite a bank in use.
+     - serious
+     - A bank is free once it has been copied for the last held wordline
+       tagged with it. That wordline then reads the engine's copies.
+     - Directed tests in ``test=table``: "writes after every UP at full
+       rate" (a write behind each of eight UPs, every compensation page
+       checked, and the LP behind each write done within 513 + 64 + 16
+       core cycles of the write) and "model case 1" in both forms; message model, and its weakened design
+       that frees a bank only when its page has left, which fails on "no
+       write waits" (``make model-eco1-messages-bank-late``)
+   * - E2
+     - A write queued straight behind a UP became that UP's table. The
+       queue loaded the UP's entry and tag a cycle after beat 511, while the
+       parser wrote the table into the newest bank in place.
+     - serious
+     - The parser keeps the newest-bank pointer and a bit for a UP since the
+       newest write, and a UP takes its tag in the cycle in which its beat
+       511 is accepted. The interface's table of where requests meet has
+       the case.
+     - Directed tests in ``test=table``: "write straight behind a UP, FIFO
+       full" (also with a write before the UP) and "model case 3" in its
+       three forms; pipeline model, and its weakened design that sets
+       the bit with the queue entry, a cycle late, which fails on "no table
+       is overwritten" (``make model-eco1-pipeline-tag-late``)
+   * - E3
+     - A copy made when the sequencer saw the previous compensation page end
+       reached that page's last beats, which are looked up four cycles after
+       issue. Beats 509 to 511 took the next table, and half a beat more at
+       ``LANES`` = 128. A wordline that became head with the egress idle got
+       no copy.
+     - serious
+     - Copy in the cycle after the previous wordline's ``wl_done``, or when
+       a wordline becomes head with none in the egress.
+     - Directed tests in ``test=table``: "complementary tables on
+       consecutive wordlines" (every beat of both pages checked), "start
+       with the egress idle", "lone wordline with the egress idle", "model
+       case 4" and "model case 5" with ``m_axis_tready`` low around the
+       last beats; pipeline model, and its
+       two weakened designs that copy in the cycle after the take or when
+       the previous page ends, which fail on "every compensation beat uses
+       the table of the last write before its UP"
+       (``make model-eco1-pipeline-copy-at-take``,
+       ``make model-eco1-pipeline-copy-early``)
+   * - E4
+     - Skipping the copy when the tag names the bank copied last sent a
+       wordline out with a stale table once that bank had been freed and
+       rewritten, as with a write between two single-wordline runs.
+     - serious
+     - Always copy the tagged bank when a wordline becomes head. The copy
+       takes one cycle.
+     - Directed tests in ``test=table``: "die switch with writes between
+       single-wordline runs", "single-wordline runs, each from an idle
+       egress", "writes one wordline apart" and "model case 2" in both
+       forms; message model's weakened design that skips the copy (``make
+       model-eco1-messages-copy-skip``)
+   * - E5
+     - The message model has no timing, so E2 and E3 cannot show in it.
+     - minor
+     - The pipeline model gains the writes, the banks, the tags and the copy
+       stage as well.
+     - ``make model`` (``make model-eco1-pipeline`` and its weakened
+       designs)
+   * - E6
+     - The ``[frozen]`` table cannot keep placement or logic, because
+       release 1.1's database is filled, the sweep removes cells and the ECO
+       round resizes them.
+     - minor
+     - Freeze ports, pins, pin order and outline. Bound the cells added,
+       removed, resized and moved and the nets rerouted as the ECO's own
+       targets, and remove fill only where the new cells go. The flow
+       takes every filler out while the new cells are placed and puts
+       them back after the ECO round.
+     - Frozen check in the sign-off run of ``heulandite_eco1`` (run
+       eco1-g): ports, pins, pin order and outline unchanged; nets
+       rerouted over its goal and listed in the pending list
+   * - E7
+     - ``slots_empty``, and the parser's table register if the banks take
+       the header directly, lose their readers and become dead scan flops.
+       Sweeping them cuts a chain.
+     - minor
+     - The banks load from the parser's table register, which keeps its
+       readers, so only ``slots_empty`` is left without one. It is swept
+       and its chain rejoined.
+     - Scan shift through every chain of the ECO netlist (``make
+       check-scan`` on the ECO's final netlist) and the floorplan and scan
+       check on the ECO's final DEF
+   * - E8
+     - At ``LANES`` = 128 the engine has two lane-group copies, not four.
+     - minor
+     - Corrected in the specification.
+     - None, a correction of the text
+   * - E9
+     - The locked bench already has the twelve runs that sign-off allows.
+     - minor
+     - The new directed tests go inside ``test=table``.
+     - ECO bench run of ``test=table`` (sign-off's bench check of
+       ``heulandite_eco1``)
+   * - E10
+     - A tag packed into the victim queue entry renumbers every bit of the
+       entry, so register names no longer match for the cone transfer.
+     - minor
+     - The tag is a register of its own on the queue entry's clock gate.
+     - Equivalence of the ECO's final netlist with the patched RTL in the
+       sign-off run of ``heulandite_eco1`` (run eco1-g)
+   * - E11
+     - Tag and pointer flops on the engine's branch would add scan hops
+       between clock-gate branches, and hold cells with them.
+     - minor
+     - Tag and pointer flops take the scoreboard's and the parser's own
+       branches. Only the bank clock gates hang off the engine's branch.
+     - Hold census of the ECO layout (``make hold-census`` on the ECO's
+       final DEF, run by ``make eco1-signoff``)
+   * - E12
+     - The core-reset recovery did not say which table the hub must
+       rewrite.
+     - minor
+     - The hub rewrites its newest table before any page, because every
+       held wordline was discarded.
+     - Directed tests in ``test=table``: "core reset with both banks in
+       use, newest table rewritten" and "core reset with both banks in
+       use, no table after it"
+   * - E13
+     - The plan gave at least 512 cycles from a release to the completion
+       of the next UP, where the RTL gives 511.
+     - minor
+     - Harmless. The copy, a cycle after the release, still comes 510
+       cycles before that UP completes, and the specification says so.
+     - None, a correction of the text

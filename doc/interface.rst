@@ -9,6 +9,11 @@ including the outcome wherever two requests meet on one resource. The block
 has no register bus, so its software-visible state is the state that packets
 set and that the ports report.
 
+This document specifies release 1.2, which is release 1.1 with ECO 1 (the
+offset table written in flight). Every rule holds for both releases unless
+it names one of them, and the rules of release 1.1 that ECO 1 replaced are
+kept beside the new ones, marked as release 1.1's.
+
 Ports
 -----
 
@@ -184,8 +189,11 @@ check that fails. A packet rejected at its header is consumed through its
        flags equal those of its wordline's LP
      - Dropped, order error
    * - 6
-     - Table write: no page slot is allocated
+     - Table write, release 1.1 only: no page slot is allocated
      - Dropped, rule error, the old table stays
+
+In release 1.2 there is no step 6. A table write that passes steps 1 and 2
+is accepted whatever the block holds.
 
 A page that passes its header checks is given a slot. If no slot is free, it
 waits at the parser with its first data beat, and the FIFO fills behind it.
@@ -204,17 +212,50 @@ a long page.
 Offset table and compensation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The offset table has 64 one-bit entries and is all zero after a core reset. A
-table write replaces all 64 entries. It is applied only when the block holds
-no page, which the hub sees as holding all nine credits.
-
+The offset table has 64 one-bit entries, and a table write replaces all 64.
 Compensation bit ``i`` of beat ``b`` is ``table[k]`` with
 ``k = {V_LP, V_MP, V_UP, A_LP, A_MP, A_UP}``, where ``V_x`` is bit ``i`` of
 beat ``b`` of the victim's page and ``A_x`` that of its aggressor, the next
-wordline of the same die. ``V_LP`` is bit 5 of ``k``. For a ``last``
-wordline every ``A_x`` is 1. For example, a cell with victim bits 1, 0, 1 and
-erased aggressor bits 1, 1, 1 has ``k`` = 47 and takes header bit 111 of the
-last table write.
+wordline of the same die, and ``table`` is the table that the victim's
+wordline takes. ``V_LP`` is bit 5 of ``k``. For a ``last`` wordline every
+``A_x`` is 1. For example, a cell with victim bits 1, 0, 1 and erased
+aggressor bits 1, 1, 1 has ``k`` = 47 and takes bit 111 of the header of the
+table write that its wordline takes.
+
+In release 1.2 a table write is accepted whatever the block holds. It is
+never dropped because pages are held, it needs no credit, and it never
+waits for the compensation of the wordlines already held. The only table
+write that is dropped is one whose header lacks ``s_axis_tlast`` (Header
+checks, step 1). A write is taken when the parser accepts its header.
+
+Each wordline that leaves takes the table of the last table write that
+precedes its UP header on the stream, or the all-zero table if no write has
+been accepted since the core reset. The UP meant here is the one that
+completes. A UP that is dropped fixes no table, and a duplicate discarded
+after a hub reset leaves the table that the first copy fixed. A wordline's
+table does not change after its UP completes, so a wordline whose UP came
+before a write keeps the older table, even when its compensation page starts
+after that write, for example while it waits for its aggressor. All 512
+beats of a compensation page use one table. Aggressor-only wordlines have no
+compensation page and take no table. A ``last`` wordline takes its table in
+the same way and is compensated against an erased aggressor.
+
+The table of a wordline therefore depends only on the order of the packets
+on the stream, never on when they arrive, on back-pressure at the egress or
+on when its compensation page starts. For example, die 2 sends table write
+``T1``, wordline 20 with ``first``, the LP and MP of wordline 21, table write
+``T2``, the UP of 21, table write ``T3``, the LP of 22, table write ``T4``,
+the MP and UP of 22 and then wordline 23 with ``last``. Wordline 20 leaves
+with ``T1``, 21 with ``T2`` (the write between its MP and UP precedes its UP
+header), and 22 and 23 with ``T4``. ``T3`` is taken by no wordline. The
+compensation page of 21 starts only once the UP of 22 has completed, after
+``T3`` and ``T4``, and it still uses ``T2``.
+
+In release 1.1 the table is all zero after a core reset, and a table write
+is applied only when the block holds no page, which the hub sees as holding
+all nine credits. A table write that arrives while a page is held is dropped
+with the rule error and the old table stays (Header checks, step 6). Every
+compensation page uses the table of the last write applied before it.
 
 Credits
 -------
@@ -320,14 +361,17 @@ one cycle to spare.
      - Clear-errors bit 65, core reset
    * - 2
      - rule
-     - A page of another die while a die is open, a table write while pages
-       are held, a reserved packet kind
+     - A page of another die while a die is open, a reserved packet kind,
+       and in release 1.1 a table write while pages are held
      - Clear-errors bit 66, core reset
    * - 3
      - deadlock
      - No held wordline can ever leave, every slot is allocated and a page
        waits at the parser for a slot
      - Core reset only
+
+Release 1.2 changes no flag other than bit 2, which no longer has the case
+of a table write while pages are held.
 
 Flags are set and cleared in the order of the packets on the stream. A clear
 clears every error shown by a packet before it and none shown by a packet
@@ -384,9 +428,10 @@ than 128 core cycles after the later of the two reset inputs rises.
      - Both counts restart. The block returns free slots plus one.
      - Nine returned after the sweep
      - Nine returned after the sweep
-   * - Die states, offset table
-     - Kept
-     - All dies idle (64-cycle sweep), table all zero
+   * - Die states, offset tables
+     - Kept, with every table write that the parser accepted and the table
+       of every held wordline
+     - All dies idle (64-cycle sweep), every table all zero
      - As core reset
    * - ``irq_error``
      - Kept
@@ -397,11 +442,18 @@ After a hub reset alone the hub resends from its last completed page onward,
 configuration packets included, because that page may have been lost in the
 FIFO. If it did reach the block, the copy equals its die's most recently
 completed page and is discarded silently under check 3, and its credit is
-returned. After a core reset the block holds nothing and the table is zero.
-The hub then rewrites the table, and restarts every die that still had
-wordlines to send at its oldest wordline that did not leave completely,
-with ``first`` on its LP. The channel engines discard the wordline that was
-cut off.
+returned. A table write that the block accepted before the reset is kept,
+and in release 1.2 its resend writes the same contents, so each wordline
+takes the same table whether or not the first copy arrived.
+
+After a core reset the block holds nothing and every table is all zero. The
+hub then rewrites its newest table before any page, because every held
+wordline was discarded and is sent again. It restarts every die that still
+had wordlines to send at its oldest wordline that did not leave completely,
+with ``first`` on its LP. In release 1.2 a wordline sent again takes the
+table of the last write before its new UP, which can be newer than the one
+that it held before the reset. The channel engines discard the wordline that
+was cut off.
 
 Where requests meet
 -------------------
@@ -421,11 +473,37 @@ Where requests meet
    * - Two pages of one die back to back
      - The second header is checked against the die state that the first
        page left, as if the first had completed long before.
-   * - Table write against a compensation page
+   * - Table write against a compensation page, release 1.1
      - They cannot overlap, because a compensation page keeps its slots
        allocated until its last beat is accepted. A table write parsed in the
        cycle in which the last held slots are freed may be applied or dropped
        with the rule error (order free).
+   * - Table write while wordlines are held, release 1.2
+     - Accepted with no flag, also in the cycle in which the last held slots
+       are freed. Every held wordline keeps its table to the last beat of
+       its compensation page, and the write applies only to wordlines whose
+       UP header follows it. No compensation page mixes two tables.
+   * - Table write queued straight behind a UP, release 1.2
+     - With the FIFO full, the write's header is accepted in the core cycle
+       after the UP's data beat 511. It applies to later wordlines and never
+       to the wordline of that UP.
+   * - Table write between the pages of one wordline, release 1.2
+     - A write after the LP or MP of a wordline and before its UP header
+       applies to that wordline.
+   * - Table writes in bursts, release 1.2
+     - Any number of table writes may follow one another, one beat each,
+       whatever the block holds. Each is accepted in one core cycle, and
+       none waits or is dropped. Of the writes between two UP headers only
+       the last is taken by a wordline, and the earlier ones have no effect
+       at the ports.
+   * - UP dropped after a table write, release 1.2
+     - The dropped UP fixes no table. Its wordline takes the table of the
+       last write before the UP that completes, so a write between the
+       dropped UP and its resend applies to it.
+   * - Table write in flight at a hub reset, release 1.2
+     - Order free. The write either was accepted before the reset or is
+       lost with the FIFO, and the hub's resend writes the same contents,
+       so every wordline takes the same table in both cases.
    * - Drop against a credit
      - Each dropped or discarded page returns exactly one credit, also when
        slots are freed by a leaving wordline in the same cycle. The order of
@@ -466,7 +544,14 @@ Software-visible state
    * - State
      - After core reset
      - Changed by
-   * - Offset table, 64 bits
+   * - Newest table, 64 bits, release 1.2
+     - All 0
+     - Every accepted table write
+   * - Table of each held wordline that has not left, release 1.2
+     - None held
+     - Fixed to the newest table when its UP completes, dropped when the
+       wordline leaves
+   * - Offset table, 64 bits, release 1.1
      - All 0
      - Table write with no page held
    * - ``irq_error[3:0]``
@@ -481,3 +566,14 @@ Software-visible state
    * - Held pages and their credits
      - None, nine credits
      - Pages, leaving wordlines, drops, discards
+
+No table can be read. In release 1.2 neither the table in force at the
+compensation engine nor the two banks that hold the tables of held
+wordlines are visible at any port, and nothing shows in which bank a table
+is held or when it is copied. The hub knows each wordline's table from its
+own stream: the last table write that it sent before that wordline's UP, or
+all zero since the last core reset. A table write that it sent is lost only
+when its header lacked ``s_axis_tlast``, which sets the length flag, or when
+a reset took it from the FIFO, which the hub's resend after a hub reset and
+its rewrite after a core reset make good. The
+compensation bits at the egress are the only trace of a table.

@@ -13,7 +13,9 @@ The block is one flat level, ``heulandite``, on ASAP7 with the stack cut to
 M7. Signals route on M2 to M7, and the power grid shares M6 and M7 with them.
 The port-level behaviour, fully enough to verify from, is in Heulandite-PCR
 interface. This document explains the design behind it and derives its sizes
-and margins.
+and margins. It describes release 1.2, which is release 1.1 with ECO 1. The
+last section explains that change, and the rules of release 1.1 that it
+replaces are marked as release 1.1's where they stand.
 
 Data flow
 ---------
@@ -214,7 +216,7 @@ fails decides:
 #. For a page, whether it repeats its die's most recently completed page.
 #. For a page, whether another die is open.
 #. For a page, the per-die order and the flags.
-#. For a table write, whether any slot is allocated.
+#. For a table write, whether any slot is allocated (release 1.1 only).
 
 A packet rejected at its header is consumed through ``tlast`` without a
 length check, and only the flag of the failing check is set. A good page is
@@ -265,7 +267,10 @@ is allocated, which the hub sees as holding all nine credits. One that
 arrives otherwise is dropped with the rule error. A write that took effect
 while wordlines were resident would split a compensation page or reach
 wordlines that were sent before it, and a second table copy would make a
-write wait between a victim's aggressor pages, which can deadlock.
+write wait between a victim's aggressor pages, which can deadlock. This is
+the rule of release 1.1. Release 1.2 accepts a table write whatever the
+block holds, with the three tables described under ECO 1: the offset table
+written in flight.
 
 Slots, release and allocation
 -----------------------------
@@ -490,8 +495,8 @@ Bit  Class     Set by                                          Cleared by
                multi-beat configuration packet                 core reset
 1    order     Page out of its die's order, page code 3,       Clear-errors packet,
                inconsistent flags                              core reset
-2    rule      Die-switch breach, table write while pages are  Clear-errors packet,
-               held, reserved kind                             core reset
+2    rule      Die-switch breach, reserved kind, and in        Clear-errors packet,
+               release 1.1 a table write while pages are held  core reset
 3    deadlock  No resident wordline can finish and the page    Core reset only
                at the parser has no slot
 ===  ========  ==============================================  ===================
@@ -1150,3 +1155,310 @@ model against the routed block (``make check-handoff-lef``,
 ``check-handoff-pins`` and ``check-handoff-timing``). Each of these checks
 is seen to fail on a bad input kept in ``tests/cases``. The constraints set
 no slew limit on clock paths, so none is measured.
+
+ECO 1: the offset table written in flight
+-----------------------------------------
+
+Release 1.2 is release 1.1 with ECO 1, which lets the hub rewrite the offset
+table while the block holds pages. The controller's firmware retunes the
+table as the NAND's temperature drifts. Under the rule of release 1.1 a
+write was applied only to an empty block, so the hub held back pages until
+it had all nine credits, and every update stopped all eight channels for up
+to two wordline times. In release 1.2 a table write is accepted whatever the
+block holds, and each wordline takes the table of the last write before its
+UP header (Heulandite-PCR interface, Offset table and compensation). No
+port, pin, macro, outline or grid shape changes.
+
+The change is made as a functional ECO on the routed database of release
+1.1. The RTL and scripts of release 1.1 stay as they are, so that make still
+rebuilds that database. The RTL, bench and model changes are a patch in
+``eco/eco1/`` that make applies to a copy under ``build/``, and the ECO has
+its own sign-off configuration, ``heulandite_eco1``, with the same limits, a
+``[frozen]`` table and its own targets.
+
+Banks and tags
+~~~~~~~~~~~~~~
+
+A wordline's table is fixed when its UP completes, but at full rate its
+compensation page starts about 1,500 cycles later, and later still when it
+waits for its aggressor. The hub may write again meanwhile, so the block
+keeps three tables:
+
+* the engine's copies, one per group of 64 lanes (four at ``LANES`` = 256,
+  two at 128), which stay the table in force, hold the table of the
+  wordline at the egress and are read only during compensation pages;
+* two 64-bit banks, B0 and B1, which hold the tables of held wordlines that
+  have not been copied yet and the newest table.
+
+The parser keeps a pointer to the newest bank and a bit that says whether a
+victim's UP has completed since the newest write. A victim's UP takes the
+pointer as its tag in the cycle in which its data beat 511 is accepted, and
+it sets the bit. A table write goes into the newest bank while the bit is
+clear, since no held wordline has taken that bank's contents yet. Otherwise
+it goes into the other bank, which becomes the newest, and the bit is
+cleared. The other bank is free by then. A bank is free once it has been
+copied for the last held wordline tagged with it, because from then on that
+wordline reads the copies. Aggressor-only wordlines never join the victim
+queue and take no tag.
+
+The tag is taken at beat 511 and not when the victim queue loads its entry
+a cycle later, because a table write queued straight behind the UP is
+accepted in that next cycle. It would find the bit still clear and
+overwrite the newest bank in place, and the UP's wordline would leave with
+the later table (E2 in Heulandite-PCR design review).
+
+The tag is a register of its own beside each victim queue entry, on that
+entry's clock gate. Packing it into the entry would renumber every bit of
+the entry, and the ECO matches registers by name (E10).
+
+The copy
+~~~~~~~~
+
+The tagged bank is copied into the engine's copies in the cycle after the
+previous wordline's release (``wl_done``), or in the cycle in which a
+wordline becomes the head of the victim queue with no wordline in the
+egress. The copy always takes the bank that the tag names, even when it
+names the bank copied last, because that bank may have been freed and
+written since. For example, a ``first`` and ``last`` wordline takes T0 from
+B0 and is copied, B0 is freed, T1 is written into B0 and the next wordline
+is tagged B0 as well. Skipping its copy would send it out with T0 (E4). The
+copy takes one cycle.
+
+The copy must wait for ``wl_done``. The engine looks a beat up four cycles
+after its read is issued, so the last beats of the previous compensation
+page are still being looked up when the sequencer issues the first read of
+the next wordline. A copy at that issue would give beats 509 to 511 (768
+cells) the next table, and at ``LANES`` = 128 half a beat more (E3). A
+wordline that becomes head with the egress idle has no ``wl_done`` before
+it, which is why the second case exists.
+
+The lookups of a compensation page end four cycles after its last read is
+issued (five at ``LANES`` = 128), and ``wl_done`` comes at least seven
+cycles after that read, so the copy never reaches the previous page. The
+sequencer keeps at most 13 beats in flight, so at most 12 reads of the next
+wordline are issued before the previous one's last beat is accepted, and
+the copy comes at least 1,524 reads ahead of the wordline's first
+compensation read.
+
+Why three tables suffice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight slots hold at most two complete wordlines that still await their
+compensation page. A third UP needs a slot that only the release of the
+oldest of them frees, and that release comes after the last beat of its
+compensation page. The next wordline is copied in the cycle after the
+release, about 510 cycles before the third UP can complete. So when a write
+arrives, at most one held wordline has not been copied, and only its bank
+and the newest bank can be taken. They are either one bank, and the other is
+free, or the bit is clear and the write goes into the newest bank. No write
+waits and none is dropped, so the deadlock of R3, where a write had to wait
+between a victim's aggressor pages, cannot arise.
+
+The worst case is a write right behind each of three UPs in a row (E1). The
+table below works it for one die at full rate with the egress always ready
+and ``LANES`` = 256. Cycle 0 is the cycle in which the first read of
+wordline 11 is issued, so wordline ``w`` issues its reads from
+``2,048 (w - 11)`` on, its compensation page in the last 512 cycles. The
+other times follow from the event table under Slots, release and
+allocation. A compensation read issued in cycle ``t`` is looked up in
+``t+4`` and leaves in ``t+6``, ``wl_done`` comes a cycle later, and the UP
+waiting at the parser is granted a freed slot in that cycle and has its
+beat 511 accepted 511 cycles later. Wordline 9 went out with T0, copied from
+B1 at -4,089, and T1 was written into B0 after the UP of 9.
+
+=================  ======================================  ========  ========  ======
+Cycle              Event                                   B0        B1        Copies
+=================  ======================================  ========  ========  ======
+before -3,579      T1 newest, bit clear                    T1        free      T0
+-3,579             UP of 10 completes, tagged B0           T1 (10)   free      T0
+-3,578             T2 accepted, into the free bank         T1 (10)   T2        T0
+-2,042             ``wl_done`` of 9                        T1 (10)   T2        T0
+-2,041             Copy for 10                             free      T2        T1
+-1,531             UP of 11 completes, tagged B1           free      T2 (11)   T1
+-1,530             T3 accepted                             T3        T2 (11)   T1
+-508 to 3          Compensation of 10 looked up            T3        T2 (11)   T1
+6                  ``wl_done`` of 10                       T3        T2 (11)   T1
+7                  Copy for 11                             T3        free      T2
+517                UP of 12 completes, tagged B0           T3 (12)   free      T2
+518                T4 accepted                             T3 (12)   T4        T2
+1,540 to 2,051     Compensation of 11 looked up            T3 (12)   T4        T2
+2,054              ``wl_done`` of 11                       T3 (12)   T4        T2
+2,055              Copy for 12                             free      T4        T3
+=================  ======================================  ========  ========  ======
+
+Each wordline leaves with the last write before its UP: 10 with T1, 11 with
+T2 and 12 with T3. At cycle 518 the three tables hold T2 for the wordline at
+the egress, T3 for the held wordline 12 and T4 as the newest. The copy for
+11 at cycle 7 comes four cycles after the last lookup of 10 (three at
+``LANES`` = 128, where the upper half of the last beat is looked up a cycle
+later), 1,529 cycles before the first compensation read of 11 and 510
+cycles before the UP of 12 completes. Had a bank stayed taken until its
+wordline's compensation page ended, as first planned, B1 would have been
+held by 11 until cycle 2,054, and T4 would have waited 1,536 cycles with the
+FIFO filling behind it. The copies take no cycle from the egress, so a
+wordline still takes 2,048 cycles (2,560 at ``LANES`` = 128).
+
+Implementation
+~~~~~~~~~~~~~~
+
+The patch touches the parser, the scoreboard, the engine and the top, and
+it adds no file, no port and no parameter and renames no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 8 48
+
+   * - Register
+     - Unit
+     - Flops
+     - Clock and reset
+   * - Banks B0 and B1 (``g_bank[0..1].bank_q``)
+     - Engine
+     - 128
+     - A new clock gate per bank (``u_bank_gate``), enabled by a write into
+       that bank or a core reset. Cleared by a core reset.
+   * - Newest-bank pointer (``newest_bank``) and UP-since-write bit
+       (``newest_taken``)
+     - Parser
+     - 2
+     - ``core_clk`` ungated. Cleared by a core reset.
+   * - Tag of each victim queue entry (``g_queue[0..1].bank_q``)
+     - Scoreboard
+     - 2
+     - The clock gate of its queue entry. No reset, since it is written
+       with the entry before it is read.
+   * - Copy done for the queue head (``head_copied``)
+     - Scoreboard
+     - 1
+     - ``core_clk`` ungated. Cleared by a core reset.
+
+The banks load from the parser's table register a cycle after the header,
+so a write accepted in cycle ``c`` is in its bank from ``c+2``. The register
+is now loaded on every table write and keeps its readers. The scoreboard
+raises the copy while the head of the queue has not had its copy and no
+wordline is in the egress, which is the cycle after ``wl_done`` or, with
+the egress idle, the cycle in which ``rel_valid`` rises. It sends the
+head's tag with it, and the engine's copies hold the new table from the
+next cycle. The copies' clock gate is now enabled by the copy instead of
+the table write. The rule error loses its table case, and ``slots_empty``
+loses its only reader.
+
+No logic decides which bank is free. A write goes into the newest bank
+while the bit is clear and into the other bank once it is set, and by the
+argument above the wordline waiting for its copy, if there is one, always
+holds the bank that the write does not go to. B1 is tagged only after a
+write has gone into it, so its reset cannot be seen at the ports, but it is
+cleared as well, because a core reset clears every table. Aggressor-only
+UPs neither take a tag nor set the bit, and a page that is dropped or
+discarded never completes, so it takes no tag either. Two assertions hold
+the argument:
+
+=====================  ==================  ==============================================
+Assertion              Module              Holds
+=====================  ==================  ==============================================
+``one_bank_waiting``   ``hl_scoreboard``   With both queue entries valid the head has had
+                                           its copy, so at most one held wordline waits
+                                           for its bank
+``copy_before_take``   ``hl_scoreboard``   ``rel_take`` only for a head that has had its
+                                           copy
+=====================  ==================  ==============================================
+
+The change is 133 flops and two clock gates next to the parser, the
+scoreboard and the engine in the central channel. Every new flop is
+scanned.
+
+Synthesized with the release's script, the patched RTL gives 43,659 cells
+against release 1.1's 43,395: 11,323 registers against 11,191 (133 new,
+``slots_empty`` gone), 169 clock gates against 167, and 52,039 um2 of
+synthesized area against 51,986 (run eco1-g).
+
+``slots_empty`` loses its only reader, and synthesis removes it. The ECO
+sweeps it as well and joins its chain neighbours, so chain 4 keeps 1,542
+of its 1,543 release flops in their order (E7). No dead flop stays in a
+chain.
+
+ECO flow
+~~~~~~~~
+
+Release 1.1 placed no spare cells, so the ECO cannot rewire spare gates on
+the upper layers alone. The new cells take free sites and are routed on any
+layer from M2 to M7, which makes it an all-layer ECO. The flow keeps
+everything else of the release where it is:
+
+#. The start is release 1.1's final database as make rebuilds it from the
+   frozen RTL and scripts.
+#. The patched RTL is synthesized with the release's settings.
+#. The patched netlist gets the release's scan flops, and the release's
+   chains are laid over it with ``slots_empty`` left out
+   (``flow/eco1_target.tcl``).
+#. The layout tool takes that netlist on by name (``update_netlist``):
+   registers, clock gates, macros and ports pair by name, since the patch
+   renames none, the fan-in cone of every new or changed register comes
+   into the routed database, and gates left without a reader go.
+#. The two bank clock gates are hung off the leaf that clocks the nearest
+   of the engine's table-copy gates, and each gets a copy of the tree under
+   that gate (a ``BUFx24`` root and four ``BUFx4f`` leaves for 64 flops),
+   so that both branches arrive together. The tag flops stay on their queue
+   entries' clock gates, and the pointer flops and ``head_copied`` take the
+   leaf of the nearest release flop on the ungated clock (E11).
+#. The new flops join the seven ``core_clk`` chains in pieces of one clock
+   branch, of at most 19 flops, so that no chain grows past the mean. Each
+   piece goes to the hop that adds the least wire, counting 20 um for each
+   hop between branches that it adds.
+#. The fillers are taken out, and the new cells are placed next to the
+   logic that they talk to with every release cell locked. The changed
+   nets are routed (``flow/eco1_edit.tcl``).
+#. The ECO round repairs setup and slew first, with the delay cells barred,
+   for paths under 135 ps in the flow's own reading (the release reads
+   140.3 ps there and 173.1 ps at sign-off), and then hold at the release's
+   aim of 12 ps with the delay cells freed. The fillers go back and the
+   final DEF, netlist and GDS are written (``flow/eco1_repair.tcl``).
+#. Every hand-off view is written again from the ECO's final layout.
+
+The ``[frozen]`` table of the ECO's sign-off configuration keeps the ports,
+the pins, the pin order and the outline. Placement and logic cannot be
+frozen, since the sweep removes cells and the ECO round resizes them (E6).
+The ECO's own targets bound the cells added, removed, resized and moved and
+the nets rerouted, and they are set from the patch's size before the first
+run.
+
+The targets were set from the synthesized patch (264 cells more, 133
+flops, two gates, one flop less) before the first sign-off run: at most 400
+cells added (the patch, ten clock buffers and half as much again for
+repair), 60 removed, 60 resized, 100 moved and 1,000 nets rerouted (about
+330 nets change pins in the netlist step, and twice as many again for
+repair and the clock branches).
+
+In run eco1-g the ECO added 254 cells, removed 9, resized 2 and moved 8.
+It rerouted 1,196 nets, over the target: about 120 release nets change
+pins and 250 are new, and the rest are release nets whose wires the
+detailed router moves aside for the new cells. The target stays open
+(``runs/eco1_1.rst``).
+
+After the stitch the chains hold 390 flops (chain 0), 1,561 (chain 4) and
+1,562 (the other six). The new flops came in eleven pieces, each adding at
+most two hops between clock branches.
+
+After the ECO round sign-off reads +172.3 ps of setup at SS and +13.1 ps
+of hold at FF in both modes (run eco1-g), against +173.1 and +14.2 ps on
+release 1.1.
+
+The whole sign-off run of ``heulandite_eco1`` on that layout (run eco1-g)
+passed 28 checks and failed two: the goal on nets rerouted, and the record,
+whose figures are written at the release run.
+
+Verification of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench still runs unchanged on release 1.1. The bench of release
+1.2 is the locked bench with a patch that changes the one expectation that
+the ECO changes (a table write while pages are held) and adds directed
+tests of the new rule. They run inside ``+test=table``, because the bench
+already has the twelve runs that sign-off allows. Both Murphi models take
+table writes ahead of the RTL patch. The message model adds the banks and
+tags, and the pipeline model, cycle by cycle, the tag taken at beat 511, the
+copy stage and the engine's four-cycle lookup. They check that no bank is
+overwritten while a held wordline still needs it, that every compensation
+beat uses the table of the last write before its wordline's UP, and that no
+write waits. Sign-off's equivalence compares the ECO's final
+netlist with the patched RTL synthesized.
