@@ -7,8 +7,10 @@ whose DEF, netlist and GDS are byte for byte those of run release-1.1 (``make
 check-eco1-base`` compares their SHA-256 with ``eco/eco1/release_1_1.sha256``). Release 1.1 has
 no spare cells, so this is an all-layer ECO: new cells are placed in the rows and every layer
 may be rewired where they go. This record follows the runs that shaped the ECO flow, eco1-a to
-eco1-e, each ``make eco1-final`` from the same start, judged with ``signoff run
-signoff/heulandite_eco1.toml --only ...`` in a folder of its own.
+eco1-h, each ``make eco1-final`` (or its netlist step alone) from the same start. They were
+judged with ``signoff run signoff/heulandite_eco1.toml`` in a folder of their own, and eco1-c,
+eco1-d and eco1-h by comparing the wires of every net in their DEF with the release's
+(``scripts/rerouted_nets.py``).
 
 The patch
 ---------
@@ -79,6 +81,12 @@ the result (770 release nets with new wires, 120 with changed pins, in both): th
 dont_touch rule covers its antenna repair, not the wires that it moves aside. The marks were
 taken out again.
 
+eco1-h. The netlist step's detailed route was capped at four iterations
+(``-droute_end_iter 4``), to see whether the neighbours are moved in the later iterations. It
+still rewired 725 release nets (119 with changed pins) and left 382 violations, so the wires
+move in the first iterations, where the incremental global route (151 gcell edges over
+capacity) gives the nets near the new cells new guides. The cap was not kept.
+
 eco1-e. Run on the flow as it stands, and judged with every check but the function group
 (``--only structure,frozen,equiv,crossings,parasitics,slack,clocks,electrical,routing,antenna,
 placement,macros,grid,drc,lvs,corners,sdc,constrained,exceptions``): 18 checks passed, antenna
@@ -86,26 +94,36 @@ had nothing to judge. The hand-off views were written from this layout and passe
 order, model and SDC checks and the abstract's top-level session; the LEF abstract and the pin
 order are byte for byte release 1.1's.
 
+eco1-g. The flow with the stitch's branch cost and the release chains read from their own
+variable (a rebuilt ECO had read its own chains through the scan check's variable and listed
+the new flops twice), and the final patches. The whole sign-off run passed 28 checks and failed
+the goal on nets rerouted (1,196) and the record, whose figures are written at the release run.
+``make check-scan`` shifted all eight chains of its netlist (390, 1,561 and six of 1,562 flops).
+
 Figures
 -------
 
 ================================  ==============  ================
-Figure                            release-1.1     eco1-e
+Figure                            release-1.1     eco1-g
 ================================  ==============  ================
 Setup, func at SS                 +173.1 ps       +172.3 ps
-Hold at FF, both modes            +14.2 ps        +11.5 ps
+Hold at FF, both modes            +14.2 ps        +13.1 ps
 Hold at TT / SS                   +20.6 / +30.4   +20.6 / +30.4
-Shift setup at SS                 +381.3 ps       +365.4 ps
-Clock slew                        33.3 ps         44.0 ps
-Port skew                         17.9 ps         18.6 ps
-Cell area                         8,946.3 um2     9,008.8 um2
-Wire length                       1,063,517 um    1,068,004 um
-DRC stock markers                 162,370         163,061
+Shift setup at SS                 +381.3 ps       +368.3 ps
+Clock slew                        33.3 ps         46.5 ps
+Port skew                         17.9 ps         18.4 ps
+Cell area                         8,946.3 um2     9,008.7 um2
+Wire length                       1,063,517 um    1,068,198 um
+DRC stock markers                 162,370         162,576
 Cells added / removed             n/a             254 / 9
-Cells resized / moved             n/a             3 / 5
-Nets rerouted                     n/a             1,205
+Cells resized / moved             n/a             2 / 8
+Nets rerouted                     n/a             1,196
 ================================  ==============  ================
 
-The frozen check found ports, pin shapes, pin order and outline unchanged. Sign-off's
+The worst clock slew is now at a bank flop (``u_comp_engine.g_bank[1].bank_q[45]/CLK``,
+46.5 ps against 60), on a leaf of the copied tree, whose four leaves each carry 16 flops spread
+over the bank's cluster. The frozen check found ports, pin shapes, pin order and outline
+unchanged. Sign-off's
 equivalence proved the ECO's final netlist equal to the patched RTL synthesized. Nets rerouted
-stays over its goal: after eco1-c and eco1-d it is listed in ``signoff/pending`` with its cause.
+stays over its goal after eco1-c, eco1-d and eco1-h, and is listed in ``signoff/pending`` with
+its cause.

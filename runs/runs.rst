@@ -25,6 +25,11 @@ census-1     hold census    n/a             n/a        +12.1 n/a          n/a   
 hold-2a      GDS            +185            0          +12.8 59 edges     0     8,960     hold_2.rst
 hold-2b      GDS            +173            0          +14.2 50 edges     0     8,946     hold_2.rst
 release-1.1  sign-off       +173            0          +14.2 n/a          0     8,946     release_1_1.rst
+eco1-a       ECO, GDS       +88 / +199      0          +14.3 145 edges    0     9,006     eco1_1.rst
+eco1-b       ECO, sign-off  +171            0          +13.4 145 edges    0     9,009     eco1_1.rst
+eco1-e       ECO, sign-off  +172            0          +11.5 153 edges    0     9,009     eco1_1.rst
+eco1-h       ECO, route     n/a             n/a        n/a   151 edges    382   n/a       eco1_1.rst
+eco1-g       ECO, sign-off  +172            0          +13.1 151 edges    0     9,009     eco1_1.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
@@ -33,4 +38,9 @@ sign-off gives one worst slack over both clocks. signoff-1 failed on gatesim, ir
 signoff-2, signoff-3, release-1 and release-1.1 gave SIGNOFF PASS, with the project's edge-fed IR
 check failing. Overflow counts the gcell edges over their adjusted capacity; every one still had
 free tracks. census-1 read release-1's final layout, and the DRC column of hold-2a and hold-2b
-counts the router's violations, since the DRC deck ran only in release-1.1.
+counts the router's violations, since the DRC deck ran only in release-1.1. The eco1 rows are
+ECO 1 on release 1.1's routed block: eco1-a gives the flow's own reading (the release reads
++140 ps there), eco1-b and eco1-e ran sign-off without its function checks, eco1-g ran it
+whole, and eco1-h stopped after the netlist step's routing (its DRC column counts the router's
+violations left by a four-iteration cap). Their overflow is that of the incremental global
+route of the netlist step.
