@@ -4,12 +4,18 @@ Heulandite-PCR integration notes
 The controller carries two instances of ``heulandite``, each between the
 write-cache hub and eight of the sixteen channel engines. The block is a hard
 macro on ASAP7 with the stack cut to M7, 348.408 x 174.420 um, with every
-signal port on its north edge and its supply pins on the M7 straps. It is
-routed, and the whole sign-off run of release 1.1 on the final layout (run
-release-1.1) gave SIGNOFF PASS with one of our own checks failing, the drop of a grid fed only
-at the strap ends (see Power feed). The port behaviour is in Heulandite-PCR
-interface, and these notes cover what we hand over and what the block
-expects of the top level.
+signal port on its north edge and its supply pins on the M7 straps. Release
+1.2 is release 1.1 with ECO 1, the offset table written in flight, made on
+release 1.1's routed layout. For firmware the one change is the table rule
+in What the hub must do. No port, pin, pin shape, pin order, outline or
+grid shape changed: the LEF abstract and the pin order written from the
+ECO's layout are byte for byte those of release 1.1, and a top built on
+release 1.1's abstract takes release 1.2's views unchanged. In run
+release-1.2 sign-off passed every check on the ECO's layout but one goal of
+the ECO itself (the nets it rerouted), and one of our own checks fails on
+both releases, the drop of a grid fed only at the strap ends (see Power
+feed). The port behaviour is in Heulandite-PCR interface, and these notes
+cover what we hand over and what the block expects of the top level.
 
 Hand-off views
 --------------
@@ -92,7 +98,8 @@ same model under its own ``func`` or ``shift`` constraints.
 Our sign-off holds ``scan_en`` constant in each mode, so its timing is the
 top's to close. With ``scan_en`` free, the flat block at FF gives its
 paths -35.5 ps of hold against the 0 ps minimum input delay of the
-constraints (-46.1 ps at SS, run release-1.1), and in ``func`` its setup
+constraints (-46.1 ps at SS, run release-1.1; -35.6 and -46.2 ps on the
+ECO's layout of run release-1.2), and in ``func`` its setup
 against the 800 MHz clock misses by far. The top must therefore change
 ``scan_en`` only with the clocks stopped, or hold it at least 47 ps past
 the block's mean register clock arrival (the budgets' reference), and time
@@ -151,8 +158,10 @@ TT       +2.2 ps (``m_axis_tdata[49]`` setup)     +2.2 ps (``m_axis_tdata[49]`` 
 FF       +2.1 ps (``m_axis_tdata[76]`` setup)     +2.1 ps (``m_axis_tdata[76]`` setup)     1.0 ps
 =======  =======================================  =======================================  ==========
 
-Every ``scan_in`` and ``scan_out`` port and ``scan_en`` lies within 2.8 ps
-at every corner. Run release-1 compared ``func`` alone, before the model held
+On the ECO's layout of run release-1.2 the check gives the same largest
+differences, 3.1, 2.2 and 2.1 ps at the same ports. Every ``scan_in`` and
+``scan_out`` port and ``scan_en`` lies within 2.8 ps at every corner of
+release 1.1. Run release-1 compared ``func`` alone, before the model held
 ``scan_en``, and its largest difference was 3.8 ps.
 
 The reset inputs are not compared. They are bounded by ``set_max_delay
@@ -309,7 +318,11 @@ registers on a branch of their own.
      - 47.6 to 55.1
 
 The registers are the 10,801 flops on ``core_clk`` and the 390 on
-``hub_clk``. Two inputs also end at an element clocked earlier than any
+``hub_clk``. The table is that of release 1.1. ECO 1 adds 133 flops on
+``core_clk`` and removes one, under its two bank clock gates, the queue's
+gates and the bare clock, and sign-off's mean clock arrival of ``core_clk`` moved by
+0.9 ps at SS, 0.6 ps at TT and 0.5 ps at FF (run release-1.2), while
+``hub_clk`` did not move. Two inputs also end at an element clocked earlier than any
 register, which we take to be a clock-gate enable: on the layout of run
 release-1 the worst setup path of ``s_axis_tvalid`` saw its clock at 84.5 ps
 and that of ``m_axis_tready`` at 249.1 ps at SS. The model

@@ -1171,7 +1171,7 @@ port, pin, macro, outline or grid shape changes.
 
 The change is made as a functional ECO on the routed database of release
 1.1. The RTL and scripts of release 1.1 stay as they are, so that make still
-rebuilds that database. The RTL, bench and model changes are a patch in
+rebuilds that database. The RTL, bench and model changes are patches in
 ``eco/eco1/`` that make applies to a copy under ``build/``, and the ECO has
 its own sign-off configuration, ``heulandite_eco1``, with the same limits, a
 ``[frozen]`` table and its own targets.
