@@ -30,6 +30,7 @@ eco1-b       ECO, sign-off  +171            0          +13.4 145 edges    0     
 eco1-e       ECO, sign-off  +172            0          +11.5 153 edges    0     9,009     eco1_1.rst
 eco1-h       ECO, route     n/a             n/a        n/a   151 edges    382   n/a       eco1_1.rst
 eco1-g       ECO, sign-off  +172            0          +13.1 151 edges    0     9,009     eco1_1.rst
+release-1.2  sign-off       +172            0          +13.1 n/a          0     9,009     release_1_2.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
@@ -41,6 +42,7 @@ free tracks. census-1 read release-1's final layout, and the DRC column of hold-
 counts the router's violations, since the DRC deck ran only in release-1.1. The eco1 rows are
 ECO 1 on release 1.1's routed block: eco1-a gives the flow's own reading (the release reads
 +140 ps there), eco1-b and eco1-e ran sign-off without its function checks, eco1-g ran it
-whole, and eco1-h stopped after the netlist step's routing (its DRC column counts the router's
+whole, and eco1-h stopped after the netlist step's routing; release-1.2 gives the ECO's layout,
+with release 1.1's rebuilt beside it unchanged (its DRC column counts the router's
 violations left by a four-iteration cap). Their overflow is that of the incremental global
 route of the netlist step.
