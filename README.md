@@ -31,7 +31,8 @@ Its figures come from run release-1.2, a whole `make signoff SIGNOFF_ARGS=--reco
 checkout of commit c3ae672 (`runs/release_1_2.rst`, 139 minutes), which rebuilt release 1.1 and
 then the ECO and ran sign-off and the project's checks on both, and from `signoff run ...
 --release` on the same build for each configuration. The commits after it change only
-documents, run records, `runs/signoff.csv` and the routed picture. Release 1.1 is commit 6246923 (run
+documents, run records, `runs/signoff.csv`, the routed picture and a script that counts rewired
+nets, none of which `make signoff` reads. Release 1.1 is commit 6246923 (run
 release-1.1) and release 1.0 commit 21fd390 (run release-1); make rebuilds each from its commit.
 The release 1.1 RTL is frozen at commit 146d112.
 
@@ -61,8 +62,8 @@ pin order written from the ECO's layout equal release 1.1's byte for byte
 What is signed off: `heulandite`, release 1.1's configuration, still gives SIGNOFF PASS (and
 SIGNOFF PASS with `--release`, nothing open). `heulandite_eco1` passes every check on the
 reduced stack, in both modes and at SS, TT and FF, but one of its own goals, so it gives
-SIGNOFF OPEN (and SIGNOFF FAIL with `--release`, which allows nothing open): the ECO rerouted 1,196 nets against the 1,000 set from the patch's
-size, because the detailed router moves the wires of neighbouring release nets aside for the
+SIGNOFF OPEN (and SIGNOFF FAIL with `--release`, which allows nothing open): the ECO
+rerouted 1,196 nets against the 1,000 set from the patch's size, because the detailed router moves the wires of neighbouring release nets aside for the
 new cells. That goal stands in `signoff/pending` after three attempts (`runs/eco1_1.rst`), so
 release 1.2 is **not signed off**. Nor is the block as a whole: the project's edge-fed IR check
 fails on both layouts, as in release 1.1. Fed only at the north and south ends of its M7
@@ -70,8 +71,8 @@ straps, the ECO's layout drops 53.0 mV (7.57%) on VDD and 54.4 mV (7.76%) on VSS
 21 mV. The block stays within 3% only if the chip feeds every M7 strap at points at most 61 um
 apart on VDD and 58 um on VSS (`runs/ir_edge.rst`).
 
-Other open points, each written down in its record: mutants 8 and 28 of the release draw
-survive (`tb/README.rst`); the SRAM macros have typical-only timing views, so paths through
+Other open points, each written down in its record: mutants 8 and 28 of sign-off's draw
+survive on both RTLs, the same two in release 1.1 and release 1.2 (`tb/README.rst`); the SRAM macros have typical-only timing views, so paths through
 them, the power and the drops are estimates; `scan_en` is held constant in each mode by
 sign-off, and the model's `scan_en` arcs show what the top must give it.
 
