@@ -121,8 +121,8 @@ configuration and then on the ECO's, with the patched bench (`make eco1-signoff-
 synthesis with its own checks, the layout through placement, equivalence of the placed netlist,
 sign-off's early checks on the placed DEF, and the project's floorplan, scan, reset, grid and
 fault checks. It passed on a clean clone of commit c3ae672 (release 1.2) in 31 minutes, on six
-cores shared with the release run; on release 1.1 it took 7 minutes, before the ECO's
-function checks were added.
+cores shared with the release run, and on a clean clone of d0b2ee3 in 12 minutes on twelve
+cores; on release 1.1 it took 7 minutes, before the ECO's function checks were added.
 
 `make signoff` rebuilds release 1.1 to GDS and runs the whole sign-off on it, and then the
 project's own checks: SLVT share, floorplan, scan shift, grid tracks, four-state reset, GDS
