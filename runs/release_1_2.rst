@@ -117,10 +117,14 @@ Not run or not judged
 
 ``make model`` ran outside this run (``make -j 8 model``, 3.6 minutes, every model and weakened
 design as required). The mutants drawn in the ECO's lines (``make eco1-mutants``) ran outside
-it, on an earlier state of the bench patch without its model-case parts: 24 of 24 caught, none
-survived, from 197 points with seed 1, in 91 minutes on three cores. Three drawn points were set
-aside by the script's own reasoning and not by a proof (``newest_bank`` inverted or without its
-reset, which only renames the two banks). The check was not run again on the released bench. The edge-fed check uses the timer's default activity, and current density
+it, twice, on earlier states of the bench patch: 24 of 24 caught, none survived, from 197 points
+with seed 1, in 91 minutes on three cores on the state without the model-case parts, and again
+24 of 24 in 121 minutes on the state that differs from the released patch only in the mixed
+part (28 wordlines against 41). Its bad input, the patched bench without ``+test=table``
+(``make eco1-mutants-fault``), failed as it must, with three survivors named (M13, M15, M16).
+Three drawn points were set aside by the script's own reasoning and not by a proof
+(``newest_bank`` inverted or without its reset, which only renames the two banks); a probe of
+all eight set-aside points outside the draw left each one surviving, as reasoned. The edge-fed check uses the timer's default activity, and current density
 was not judged. The macros have typical-only views and no layout, so macro paths, the power and
 both drops are estimates. ``LANES`` = 128 was not built for the ECO, and E3's extra half beat at
 128 lanes was checked only by a one-off run of the pipeline model outside make (1,696,148 states,

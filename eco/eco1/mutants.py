@@ -28,6 +28,7 @@ parser.add_argument("--first", nargs="*", default=[], help="runs to try ahead of
 parser.add_argument("--verilator", default="verilator")
 parser.add_argument("--build-timeout", type=float, default=1800.0)
 parser.add_argument("--reuse", help="an earlier output folder whose benches are taken where their inputs match")
+parser.add_argument("--points", nargs="*", default=[], help="these points (P001 and so on) in place of the draw")
 parser.add_argument("--list", action="store_true", help="write the mutation points and the draw, then stop")
 arguments = parser.parse_args()
 
@@ -363,7 +364,7 @@ class Expression:
             else:
                 width = part.text if part.kind == "constant" else None
             children = [node, index] + ([part] if part else [])
-            node = Node("select", start, close, children, node.text if node.kind != "select" else node.text, width)
+            node = Node("select", start, close, children, node.text, width)
             node.unpacked = ""
         if self.peek()[1] == ".":
             raise CheckError("field selects are not handled")
@@ -385,6 +386,9 @@ FIRST_WRITE = ("A core reset discards every held wordline and clears both banks,
                "only sends the first write to the other bank, which is as empty and as free as the newest one.")
 COPY_FIRST = ("Every wordline is copied from its bank before it is taken (the scoreboard's copy_before_take), "
               "so the lane-group tables' reset value never reaches a compensation beat.")
+ONE_WAITING = ("While a victim waits for its copy, it and the wordline in the egress hold six of the eight slots, so "
+               "no other UP can complete before the victim is copied. An aggressor-only UP that sets newest_taken "
+               "therefore only sends a later write to the other bank when no held wordline needs that bank.")
 SET_ASIDE = [
     ("rtl/hl_parser.sv", "if (core_rst) begin", "newest_bank <= 1'b0;", "condition `core_rst` stuck at 0",
      "The mutant loses the reset of newest_bank and of newest_taken, and neither shows, as their own points say."),
@@ -394,6 +398,8 @@ SET_ASIDE = [
      FIRST_WRITE),
     ("rtl/hl_parser.sv", "newest_taken <= 1'b0;", "newest_bank <= 1'b0;", "lost reset of newest_taken", FIRST_WRITE),
     ("rtl/hl_parser.sv", "assign table_bank = newest_bank;", None, "newest_bank inverted", RENAMED_BANKS),
+    ("rtl/hl_parser.sv", "assign victim_complete = page_complete & (hdr_page == PAGE_UP) & ~hdr_aggr_only;", None,
+     "hdr_aggr_only stuck at 0", ONE_WAITING),
     ("rtl/hl_comp_engine.sv", ".enable (table_copy | core_rst),", None,
      "core_rst stuck at 0 at hl_clock_gate.enable", COPY_FIRST),
 ]
@@ -440,7 +446,7 @@ def value_mutants(text, width, key, label, tied_low=False):
             (f"(({text}) | {mask})", f"{label} bit {bit} stuck at 1")]
 
 
-def constant_mutants(node, text, key):
+def constant_mutants(node, text):
     if node.kind == "genvar":
         return [(f"({text} ^ 1)", f"index {text} bit 0 inverted")]
     if node.kind == "cast":
@@ -481,7 +487,7 @@ def expression_mutants(expression, skip_root=False):
         elif node.kind == "unary" and node.text != "~":
             found = [(*change, "operator") for change in value_mutants(text, node.width, key, f"`{text}`")]
         elif node.kind in ("constant", "genvar", "cast"):
-            found = [(*change, "constant") for change in constant_mutants(node, text, key)]
+            found = [(*change, "constant") for change in constant_mutants(node, text)]
         changes += [(node.start, node.end, replacement, change, kind) for replacement, change, kind in found]
     return changes
 
@@ -610,9 +616,8 @@ def line_points(source, index, text):
         target = parsed(left.start(2), left.end(2))
         for node in target.root.walk():
             if node.kind in ("constant", "genvar"):
-                key = f"{source.path.name}:{index}:{node.start}:left"
                 points += [(node.start, node.end, replacement, f"{change} on the left-hand side", "index")
-                           for replacement, change in constant_mutants(node, code[node.start:node.end], key)]
+                           for replacement, change in constant_mutants(node, code[node.start:node.end])]
     return points
 
 
@@ -704,6 +709,13 @@ for entry in unused:
 order = random.Random(arguments.seed).sample(range(len(points)), len(points))
 replaced = [index for index in order[:arguments.count] if points[index]["set_aside"]]
 chosen = sorted([index for index in order if not points[index]["set_aside"]][:arguments.count])
+if arguments.points:
+    named = {point["point"]: index for index, point in enumerate(points)}
+    for name in arguments.points:
+        if name not in named:
+            fail(f"no point {name}")
+    replaced = []
+    chosen = sorted(named[name] for name in set(arguments.points))
 mutants = []
 for number, point_index in enumerate(chosen, 1):
     mutant = dict(points[point_index])
@@ -737,9 +749,12 @@ if bench_folder.exists():
     shutil.rmtree(bench_folder)
 bench_folder.mkdir()
 bench_copies = []
+bench_digest = hashlib.sha256()
 for path in bench_paths:
     shutil.copy2(path, bench_folder / path.name)
     bench_copies.append((bench_folder / path.name).resolve())
+    bench_digest.update(path.name.encode() + b"\0" + path.read_bytes())
+bench_digest = bench_digest.hexdigest()[:12]
 
 
 # builds and runs
@@ -914,7 +929,7 @@ for mutant in errors:
 verdict = "PASS" if caught == len(mutants) and baseline["verdict"] == "passed" else "FAIL"
 lines.append(f"{TAG} {verdict}: {caught} of {len(mutants)} caught, {len(survivors)} survived, {len(errors)} errors "
              f"(seed {arguments.seed}, {len(points)} points, {len(replaced)} drawn set aside, {len(runs)} runs, "
-             f"{minutes:.1f} min)")
+             f"bench {bench_digest}, {minutes:.1f} min)")
 (OUT / "summary.txt").write_text("\n".join(lines) + "\n")
 print("\n".join(lines), flush=True)
 sys.exit(0 if verdict == "PASS" else 1)

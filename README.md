@@ -101,7 +101,7 @@ Run release-1.2 on commit c3ae672, on the ECO's layout (`heulandite_eco1`), unle
 | Routing and DRC | no violation | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean |
 | Power | for information | 252.8 mW on the workload at TT (macros 235.1 mW), estimate |
 | Coverage | 90% of lines and branches | 100% / 100% |
-| Mutants | 85% of the draw, 70% in control logic | 28 of 30, 20 of 20 on the patched RTL; 24 of 24 drawn in ECO 1's lines caught (`make eco1-mutants`, on an earlier state of the bench patch, `runs/release_1_2.rst`) |
+| Mutants | 85% of the draw, 70% in control logic | 28 of 30, 20 of 20 on the patched RTL; 24 of 24 drawn in ECO 1's lines caught (`make eco1-mutants`, twice, on earlier states of the bench patch; its bad input leaves three survivors, `runs/release_1_2.rst`) |
 | Equivalence | netlist equal to RTL | proved: the ECO's final netlist equal to the patched RTL synthesized (sign-off's equiv) and to the patched RTL (sign-off's rtl) |
 | Error-flag bound | 80 core cycles | 79 at its worst case (`FIGURE error_flag_cycles`) |
 | Hand-off views | LEF, timing model, GDS, pin order | written from the ECO's layout: LEF and pin order match its final DEF and equal release 1.1's byte for byte (`make check-eco1-views`), and the abstract routes in a top-level session with no violation (`make check-abstract-top`); the model of both modes is within 3.1 ps of the routed block at SS, TT and FF against 8 ps allowed; the SDC views give every endpoint the constraints' slack (`make check-handoff-*`) |
