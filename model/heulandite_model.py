@@ -6,7 +6,9 @@ resets between them, and it returns the egress beats, the credit returns
 and the error flags. It has no clock: a wordline leaves as soon as it may,
 so a page that finds no slot can only be a deadlock. Every beat before a
 reset is taken to have reached the parser, which the testbench ensures by
-letting the FIFO drain before it resets.
+letting the FIFO drain before it resets. A table write is taken whatever the
+block holds, and each wordline is compensated with the table of the last
+write before its UP.
 """
 
 from dataclasses import dataclass, field
@@ -123,6 +125,7 @@ class Wordline:
     pages: dict = field(default_factory=dict)
     victim_done: bool = False
     aggressor_done: bool = False
+    table: int = 0
 
     def complete(self):
         return len(self.pages) == 3
@@ -190,10 +193,7 @@ class Heulandite:
             self.irq_error |= ERROR_LENGTH
             self._skip(tlast)
         elif header.kind == KIND_TABLE:
-            if self._slots_held():
-                self.irq_error |= ERROR_RULE
-            else:
-                self.table = header.table
+            self.table = header.table
         else:
             self.irq_error &= ~header.clear
 
@@ -295,6 +295,9 @@ class Heulandite:
                 wordline.victim_done = True
                 self._free()
             else:
+                # No packet comes between a UP header and its last beat, so
+                # the newest table here is the one before the header.
+                wordline.table = self.table
                 self.victims.append(wordline)
 
     def _find(self, die, wl, run):
@@ -341,7 +344,7 @@ class Heulandite:
             pages += [erased, erased, erased]
         else:
             pages += [aggressor.pages[LP], aggressor.pages[MP], aggressor.pages[UP]]
-        comp = [compensate(self.table, [page[b] for page in pages])
+        comp = [compensate(victim.table, [page[b] for page in pages])
                 for b in range(BEATS_PER_PAGE)]
         self._send_page(victim, COMP, comp, dest)
 

@@ -2,12 +2,14 @@
 --
 -- A page stands for 512 beats as a header and two data beats, and the FIFO
 -- holds two beats, so it is shorter than a page as the real one (64 beats)
--- is. Configuration packets, the table, the core reset and the clear of
--- error flags are left out of this model.
+-- is. A table write carries its own number as its contents, so the all-zero
+-- table of a core reset is number 0. Each die has two wordlines, and the one
+-- faulty packet is always a UP. The core reset itself and the clear of error
+-- flags are left out of this model.
 
 const
   DIES: 2;
-  WORDLINES: 3;
+  WORDLINES: 2;
   SLOTS: 8;
   CREDITS: 9;
   FIFO_DEPTH: 2;
@@ -15,10 +17,17 @@ const
   QUEUE_DEPTH: 3;
   FAULTS: 1;
   HUB_RESETS: 1;
+  TABLE_WRITES: 2;
 
   -- Set by make for the second run: another die may open as soon as the LP
   -- of a wordline marked last has gone in, as the plan first had it.
   WEAK_RULE: false;
+
+  -- Set by make for the failing runs of the table banks: a bank stays taken
+  -- until its wordline's compensation page has left, or the copy is skipped
+  -- when the tag names the bank copied last.
+  WEAK_BANK_FREE: false;
+  WEAK_COPY_SKIP: false;
 
 type
   die_t: scalarset(DIES);
@@ -31,6 +40,11 @@ type
   verdict_t: enum { ACCEPT, DUPLICATE, ORDER_ERROR, RULE_ERROR };
   die_state_t: enum { NEVER, IDLE, OPEN };
   parse_t: enum { AT_HEADER, IN_PAGE, SKIPPING };
+  bank_t: 0..1;
+
+  -- number of the write whose contents a table holds, 0 for the all-zero
+  -- table of a core reset
+  table_t: 0..TABLE_WRITES;
 
   page_id_t: record
     valid: boolean;
@@ -46,6 +60,8 @@ type
     tlast: boolean;
     bad_page: boolean;
     id: page_id_t;
+    table_write: boolean;
+    contents: table_t;
   end;
 
   hub_die_t: record
@@ -84,9 +100,14 @@ type
     aggressor_done: boolean;
   end;
 
+  -- The tag names the bank taken at the UP, and expected is the write that
+  -- the compensation page must use.
   victim_t: record
     die: die_t;
     wl: wl_t;
+    tag: bank_t;
+    copied: boolean;
+    expected: table_t;
   end;
 
   issue_t: record
@@ -95,6 +116,9 @@ type
     wl: wl_t;
     last: boolean;
     victim: array [page_t] of slot_t;
+    tag: bank_t;
+    copied: boolean;
+    expected: table_t;
   end;
 
   drain_t: record
@@ -104,6 +128,8 @@ type
     last: boolean;
     victim: array [page_t] of slot_t;
     aggressor: array [page_t] of slot_t;
+    tag: bank_t;
+    expected: table_t;
   end;
 
 var
@@ -115,6 +141,10 @@ var
   replay: page_id_t;
   faults_left: 0..FAULTS;
   resets_left: 0..HUB_RESETS;
+  writes_sent: 0..TABLE_WRITES;
+  -- last write sent after the last finished page, and its resend
+  write_since_page: table_t;
+  replay_write: table_t;
 
   -- FIFO and credit link
   fifo: array [0..FIFO_DEPTH - 1] of beat_t;
@@ -131,6 +161,18 @@ var
   error_length: boolean;
   error_order: boolean;
   error_rule: boolean;
+
+  -- table banks, the newest-bank pointer and the UP-since-write bit
+  bank: array [bank_t] of table_t;
+  newest: bank_t;
+  up_since_write: boolean;
+
+  -- write that a UP completing now must use
+  latest: table_t;
+
+  -- engine copies and, for the skipped copy only, the bank copied last
+  copies: table_t;
+  copied_bank: bank_t;
 
   -- scoreboard and egress
   slots: array [slot_t] of slot_entry_t;
@@ -168,7 +210,7 @@ begin
   n := 0;
   for i := 0 to FIFO_DEPTH - 1 do
     if i < fifo_count then
-      if fifo[i].header then
+      if fifo[i].header & !fifo[i].table_write then
         n := n + 1;
       end;
     end;
@@ -274,6 +316,79 @@ begin
     end;
   end;
   return_credits(n);
+end;
+
+-- table banks
+
+-- A bank is taken by every held wordline tagged with it until its copy.
+function bank_free(b: bank_t): boolean;
+begin
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < queue_count then
+      if (!queue[i].copied | WEAK_BANK_FREE) & queue[i].tag = b then
+        return false;
+      end;
+    end;
+  end;
+  if issue.valid then
+    if (!issue.copied | WEAK_BANK_FREE) & issue.tag = b then
+      return false;
+    end;
+  end;
+  if WEAK_BANK_FREE & drain.valid then
+    if drain.tag = b then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- A free bank other than the newest is written before it is read again.
+procedure tidy_banks();
+begin
+  for b: bank_t do
+    if b != newest & bank_free(b) then
+      undefine bank[b];
+    end;
+  end;
+end;
+
+procedure load_copies(tag: bank_t);
+begin
+  if !(WEAK_COPY_SKIP & !isundefined(copied_bank) & tag = copied_bank) then
+    copies := bank[tag];
+  end;
+  if WEAK_COPY_SKIP then
+    copied_bank := tag;
+  end;
+end;
+
+-- The head of the queue is copied once no wordline is in the egress: in the
+-- cycle after the previous release, or as it becomes head with the egress
+-- empty. The message model has no cycles, so the copy is part of the event.
+procedure copy_head();
+begin
+  if drain.valid then
+    return;
+  end;
+  if issue.valid then
+    if !issue.copied then
+      load_copies(issue.tag);
+      issue.copied := true;
+      if !WEAK_BANK_FREE then
+        undefine issue.tag;
+      end;
+    end;
+  elsif queue_count > 0 then
+    if !queue[0].copied then
+      load_copies(queue[0].tag);
+      queue[0].copied := true;
+      if !WEAK_BANK_FREE then
+        undefine queue[0].tag;
+      end;
+    end;
+  end;
+  tidy_banks();
 end;
 
 -- tracker
@@ -383,6 +498,10 @@ begin
       undefine order[d].first;
     end;
 
+    -- Every completed UP sets the bit, an aggressor-only one too, although
+    -- only a victim takes a tag.
+    up_since_write := true;
+
     -- wordline complete
     if f = AGGRESSOR then
       for t: slot_t do
@@ -396,7 +515,11 @@ begin
       assert queue_count < QUEUE_DEPTH "victim queue overflow";
       queue[queue_count].die := d;
       queue[queue_count].wl := w;
+      queue[queue_count].tag := newest;
+      queue[queue_count].copied := false;
+      queue[queue_count].expected := latest;
       queue_count := queue_count + 1;
+      copy_head();
     end;
   end;
 end;
@@ -405,7 +528,7 @@ end;
 
 function parser_waits(): boolean;
 begin
-  return parse_state = AT_HEADER & fifo_count > 0 & fifo[0].header
+  return parse_state = AT_HEADER & fifo_count > 0 & fifo[0].header & !fifo[0].table_write
          & check(fifo[0]) = ACCEPT & free_slots() = 0;
 end;
 
@@ -460,6 +583,8 @@ end;
 procedure send_header(id: page_id_t; fault: fault_t);
 var b: beat_t;
 begin
+  undefine b;
+  b.table_write := false;
   b.header := true;
   b.tlast := false;
   b.bad_page := fault = BAD_PAGE;
@@ -470,6 +595,18 @@ begin
   packet.id := id;
   packet.fault := fault;
   packet.sent := 0;
+end;
+
+procedure send_write(contents: table_t);
+var b: beat_t;
+begin
+  undefine b;
+  b.header := true;
+  b.tlast := true;
+  b.bad_page := false;
+  b.table_write := true;
+  b.contents := contents;
+  push(b);
 end;
 
 procedure hub_advance(id: page_id_t);
@@ -553,6 +690,9 @@ begin
   replay.valid := false;
   faults_left := FAULTS;
   resets_left := HUB_RESETS;
+  writes_sent := 0;
+  write_since_page := 0;
+  replay_write := 0;
 
   undefine fifo;
   fifo_count := 0;
@@ -566,6 +706,14 @@ begin
   error_length := false;
   error_order := false;
   error_rule := false;
+
+  undefine bank;
+  bank[0] := 0;
+  newest := 0;
+  up_since_write := false;
+  latest := 0;
+  copies := 0;
+  undefine copied_bank;
 
   undefine slots;
   for s: slot_t do
@@ -583,8 +731,10 @@ end;
 
 ruleset d: die_t; f: flag_t; fault: fault_t do
   rule "hub sends a page header"
-    !credit_init & !packet.active & !replay.valid & fifo_count < FIFO_DEPTH
-    & hub_credits > 0 & (fault = GOOD | faults_left > 0) & hub_page_allowed(d, f)
+    !credit_init & !packet.active & !replay.valid & replay_write = 0 & fifo_count < FIFO_DEPTH
+    & hub_credits > 0 & hub_page_allowed(d, f)
+    -- only a UP's drop could touch a tag
+    & (fault = GOOD | faults_left > 0 & hub[d].in_run & hub[d].page = UP)
   ==>
   var id: page_id_t;
   begin
@@ -615,6 +765,27 @@ begin
   replay.valid := false;
 end;
 
+-- The hub resends from its last finished page, so a write sent after that
+-- page is resent after it. Only the last such write is kept, because the
+-- writes before it would land in the same bank.
+rule "hub sends a table write"
+  !credit_init & !packet.active & !replay.valid & replay_write = 0 & fifo_count < FIFO_DEPTH
+  & writes_sent < TABLE_WRITES
+==>
+begin
+  writes_sent := writes_sent + 1;
+  write_since_page := writes_sent;
+  send_write(writes_sent);
+end;
+
+rule "hub resends its table write"
+  !credit_init & !packet.active & !replay.valid & replay_write > 0 & fifo_count < FIFO_DEPTH
+==>
+begin
+  send_write(replay_write);
+  replay_write := 0;
+end;
+
 rule "hub sends a data beat"
   !credit_init & packet.active & fifo_count < FIFO_DEPTH
 ==>
@@ -631,6 +802,7 @@ begin
   end;
   packet.sent := packet.sent + 1;
   undefine b;
+  b.table_write := false;
   b.header := false;
   b.tlast := packet.sent = length;
   b.bad_page := false;
@@ -640,6 +812,7 @@ begin
     if packet.fault = GOOD then
       hub_advance(packet.id);
       resume := packet.id;
+      write_since_page := 0;
     end;
     undefine packet;
     packet.active := false;
@@ -697,12 +870,14 @@ begin
   if resume.valid then
     hub_rollback(resume);
   end;
+  replay_write := write_since_page;
 end;
 
 -- parser rules
 
 rule "parser drops a header"
-  parse_state = AT_HEADER & fifo_count > 0 & fifo[0].header & check(fifo[0]) != ACCEPT
+  parse_state = AT_HEADER & fifo_count > 0 & fifo[0].header & !fifo[0].table_write
+  & check(fifo[0]) != ACCEPT
 ==>
 begin
   switch check(fifo[0])
@@ -719,8 +894,8 @@ end;
 
 ruleset s: slot_t do
   rule "parser allocates a slot"
-    parse_state = AT_HEADER & fifo_count > 0 & fifo[0].header & check(fifo[0]) = ACCEPT
-    & !slots[s].valid
+    parse_state = AT_HEADER & fifo_count > 0 & fifo[0].header & !fifo[0].table_write
+    & check(fifo[0]) = ACCEPT & !slots[s].valid
   ==>
   var d: die_t;
   begin
@@ -743,6 +918,23 @@ ruleset s: slot_t do
     parse_slot := s;
     parse_beats := 0;
     pop();
+  end;
+end;
+
+-- A write goes into the newest bank until a UP completes, and then into a
+-- free bank. Where both are free either may be taken.
+ruleset b: bank_t do
+  rule "parser takes a table write"
+    parse_state = AT_HEADER & fifo_count > 0 & fifo[0].table_write
+    & (up_since_write ? bank_free(b) : b = newest)
+  ==>
+  begin
+    bank[b] := fifo[0].contents;
+    newest := b;
+    up_since_write := false;
+    latest := fifo[0].contents;
+    pop();
+    tidy_banks();
   end;
 end;
 
@@ -814,6 +1006,11 @@ begin
   issue.valid := true;
   issue.die := d;
   issue.wl := w;
+  issue.copied := queue[0].copied;
+  issue.expected := queue[0].expected;
+  if !queue[0].copied | WEAK_BANK_FREE then
+    issue.tag := queue[0].tag;
+  end;
   for p: page_t do
     issue.victim[p] := find_slot(d, w, p, false);
     check_read(issue.victim[p], d, w, p);
@@ -826,6 +1023,7 @@ begin
   end;
   queue_count := queue_count - 1;
   undefine queue[queue_count];
+  copy_head();
 end;
 
 rule "sequencer reads the compensation page"
@@ -837,6 +1035,10 @@ begin
   drain.die := issue.die;
   drain.wl := issue.wl;
   drain.last := issue.last;
+  drain.expected := issue.expected;
+  if WEAK_BANK_FREE then
+    drain.tag := issue.tag;
+  end;
   for p: page_t do
     check_read(issue.victim[p], issue.die, issue.wl, p);
     drain.victim[p] := issue.victim[p];
@@ -864,10 +1066,11 @@ begin
   undefine drain;
   drain.valid := false;
   release_done();
+  copy_head();
 end;
 
 rule "all work done"
-  !packet.active & !replay.valid & fifo_count = 0 & !credit_init & owed = 0
+  !packet.active & !replay.valid & replay_write = 0 & fifo_count = 0 & !credit_init & owed = 0
   & free_slots() = SLOTS & !issue.valid & !drain.valid & queue_count = 0
   & (forall d: die_t do !hub[d].in_run & hub[d].next_wl = WORDLINES end)
 ==>
@@ -899,3 +1102,15 @@ invariant "no error flag from a stream without a faulty packet"
 invariant "one die open"
   WEAK_RULE | !(exists d: die_t do exists e: die_t do
     d != e & order[d].state = OPEN & order[e].state = OPEN end end);
+
+invariant "no table is overwritten while a held wordline uses it"
+  (forall i: 0..QUEUE_DEPTH - 1 do
+     i < queue_count -> (queue[i].copied | bank[queue[i].tag] = queue[i].expected) end)
+  & (issue.valid -> (issue.copied | bank[issue.tag] = issue.expected));
+
+invariant "every compensation uses the table of the last write before its UP"
+  drain.valid -> copies = drain.expected;
+
+invariant "no write waits"
+  !(parse_state = AT_HEADER & fifo_count > 0 & fifo[0].table_write & up_since_write
+    & !(exists b: bank_t do bank_free(b) end));

@@ -1,19 +1,38 @@
 -- Heulandite-PCR scoreboard and tracker pipeline, one rule per core cycle
 --
--- Left out: resets of either domain, configuration packets, long pages and
--- the FIFO depth (its output register is the only FIFO state). A page is a
--- header and two data beats, a wordline issues in four cycles (LP, MP, UP,
--- compensation) and drains in two, and the two clocks run together.
+-- Left out: resets of either domain, faulty packets, clear-errors packets
+-- and the FIFO depth (its output register is the only FIFO state). A page is
+-- a header and two data beats, and a wordline issues in five cycles (LP, MP,
+-- UP and two compensation beats). Its last beat reaches the port six cycles
+-- after issue, and the two clocks run together. Each die has two wordlines,
+-- and a table write carries its own number as its contents.
 
 const
   DIES: 2;
-  WORDLINES: 3;
+  WORDLINES: 2;
   SLOTS: 8;
   CREDITS: 9;
   DATA_BEATS: 2;
   QUEUE_DEPTH: 3;
-  DRAIN_CYCLES: 2;
-  FAULTS: 1;
+  FAULTS: 0;
+  TABLE_WRITES: 2;
+  COMP_BEATS: 2;
+  PORT_CYCLES: 6;
+  LOOKUP_CYCLES: 4;
+
+  -- Beats of the next wordline that may issue before the last beat of the
+  -- one in the egress is accepted. The block allows 12 of the 1,536 data
+  -- beats, here 2 of 3, so that in both a compensation page never issues
+  -- before the previous wordline has left.
+  ISSUE_AHEAD: 2;
+
+  -- Weakened designs for the failing runs: the UP-since-write bit set with
+  -- the queue entry a cycle after beat 511, the copy made in the cycle after
+  -- the previous take and never for a head that finds the egress empty, and
+  -- the same copy with the empty-egress copy kept.
+  WEAK_TAG_LATE: false;
+  WEAK_COPY_AT_TAKE: false;
+  WEAK_COPY_EARLY: false;
 
 type
   die_t: scalarset(DIES);
@@ -28,6 +47,11 @@ type
   parse_t: enum { P_IDLE, P_CHECK, P_WAIT, P_DATA, P_SKIP };
   phase_t: enum { ISSUE_LP, ISSUE_MP, ISSUE_UP, ISSUE_COMP };
   count2_t: 0..3;
+  bank_t: 0..1;
+
+  -- number of the write whose contents a table holds, 0 for the all-zero
+  -- table of a core reset
+  table_t: 0..TABLE_WRITES;
 
   page_id_t: record
     die: die_t;
@@ -42,6 +66,8 @@ type
     tlast: boolean;
     bad_page: boolean;
     id: page_id_t;
+    table_write: boolean;
+    contents: table_t;
   end;
 
   hub_die_t: record
@@ -54,6 +80,8 @@ type
 
   packet_t: record
     active: boolean;
+    table_write: boolean;
+    contents: table_t;
     id: page_id_t;
     fault: fault_t;
     sent: 0..DATA_BEATS + 1;
@@ -81,19 +109,41 @@ type
     aggressor_done: boolean;
   end;
 
+  -- The tag names the bank taken at the UP, and expected is the write that
+  -- the compensation page must use.
   victim_t: record
     die: die_t;
     wl: wl_t;
+    tag: bank_t;
+    copied: boolean;
+    expected: table_t;
   end;
 
+  -- The last beat is at the port once cycles reaches zero, and wl_done
+  -- follows the cycle in which it is accepted.
   taken_t: record
     valid: boolean;
     die: die_t;
     wl: wl_t;
     last: boolean;
-    cycles: 0..DRAIN_CYCLES;
+    cycles: 0..PORT_CYCLES;
+    accepted: boolean;
     victim: array [page_t] of slot_t;
     aggressor: array [page_t] of slot_t;
+  end;
+
+  lookup_t: record
+    valid: boolean;
+    expected: table_t;
+  end;
+
+  -- victim whose UP completed in the cycle before (page_done)
+  done_t: record
+    valid: boolean;
+    die: die_t;
+    wl: wl_t;
+    tag: bank_t;
+    expected: table_t;
   end;
 
 var
@@ -102,6 +152,7 @@ var
   packet: packet_t;
   hub_credits: 0..CREDITS;
   faults_left: 0..FAULTS;
+  writes_sent: 0..TABLE_WRITES;
   head_valid: boolean;
   head: beat_t;
 
@@ -123,6 +174,23 @@ var
   error_order: boolean;
   error_rule: boolean;
 
+  -- table banks, the newest-bank pointer and the UP-since-write bit
+  bank: array [bank_t] of table_t;
+  newest: bank_t;
+  up_since_write: boolean;
+  up_late: boolean;
+
+  -- write that a UP completing now must use
+  latest: table_t;
+
+  -- engine copies and the compensation beats on their way to the lookup,
+  -- by cycles since issue
+  copies: table_t;
+  lookups: array [1..LOOKUP_CYCLES] of lookup_t;
+  comp_beat: 0..COMP_BEATS - 1;
+  took_last: boolean;
+  ahead: 0..ISSUE_AHEAD;
+
   -- tracker macros: contents, read data register, one-entry write buffer
   tracker: array [die_t] of entry_t;
   read_data: entry_t;
@@ -131,6 +199,7 @@ var
   write_data: entry_t;
 
   -- scoreboard
+  page_done: done_t;
   slots: array [slot_t] of slot_entry_t;
   queue: array [0..QUEUE_DEPTH - 1] of victim_t;
   queue_count: 0..QUEUE_DEPTH;
@@ -289,10 +358,38 @@ begin
   end;
 end;
 
+-- table banks
+
+-- A bank is taken by every queued wordline tagged with it until its copy.
+function bank_free(b: bank_t): boolean;
+begin
+  if page_done.valid & page_done.tag = b then
+    return false;
+  end;
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < queue_count then
+      if !queue[i].copied & queue[i].tag = b then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- A free bank other than the newest is written before it is read again.
+procedure tidy_banks();
+begin
+  for b: bank_t do
+    if b != newest & bank_free(b) then
+      undefine bank[b];
+    end;
+  end;
+end;
+
 function all_done(): boolean;
 begin
   return !packet.active & !head_valid & parse_state = P_IDLE & free_slots() = SLOTS
-         & queue_count = 0 & !taken.valid & !rel_valid & owed = 0 & credit_count = hub_count
+         & !page_done.valid & queue_count = 0 & !taken.valid & !rel_valid & owed = 0 & credit_count = hub_count
          & (forall d: die_t do !hub[d].in_run & hub[d].next_wl = WORDLINES end);
 end;
 
@@ -379,7 +476,7 @@ end;
 function freed_now(s: slot_t; ready: boolean): boolean;
 var done: boolean;
 begin
-  done := taken.valid & taken.cycles = 1 & ready;
+  done := taken.valid & taken.accepted;
   if !done | !slots[s].valid then
     return false;
   end;
@@ -414,6 +511,7 @@ begin
   packet.active := false;
   hub_credits := CREDITS;
   faults_left := FAULTS;
+  writes_sent := 0;
   head_valid := false;
   undefine head;
 
@@ -432,11 +530,28 @@ begin
   error_order := false;
   error_rule := false;
 
+  undefine bank;
+  bank[0] := 0;
+  newest := 0;
+  up_since_write := false;
+  up_late := false;
+  latest := 0;
+  copies := 0;
+  undefine lookups;
+  for k := 1 to LOOKUP_CYCLES do
+    lookups[k].valid := false;
+  end;
+  comp_beat := 0;
+  took_last := false;
+  ahead := 0;
+
   undefine read_data;
   write_valid := false;
   undefine write_die;
   undefine write_data;
 
+  undefine page_done;
+  page_done.valid := false;
   undefine slots;
   for s: slot_t do
     slots[s].valid := false;
@@ -468,6 +583,8 @@ ruleset d: die_t; f: flag_t; fault: fault_t do
   ==>
   begin
     packet.active := true;
+    packet.table_write := false;
+    undefine packet.contents;
     packet.id.die := d;
     packet.id.wl := hub[d].next_wl;
     packet.id.flag := f;
@@ -487,6 +604,18 @@ ruleset d: die_t; f: flag_t; fault: fault_t do
   end;
 end;
 
+-- Table writes need no credit, so the hub may put one in at any time.
+rule "hub picks a table write"
+  !packet.active & writes_sent < TABLE_WRITES
+==>
+begin
+  writes_sent := writes_sent + 1;
+  undefine packet;
+  packet.active := true;
+  packet.table_write := true;
+  packet.contents := writes_sent;
+end;
+
 procedure cycle(send: boolean; ready: boolean; alloc: boolean; s_alloc: slot_t);
 var pop: boolean;
 var freed: 0..SLOTS;
@@ -503,18 +632,54 @@ var f: flag_t;
 var old_count: count2_t;
 var length: 1..DATA_BEATS;
 var b: beat_t;
+var issued: boolean;
+var issued_comp: boolean;
+var accept: boolean;
+var copy: boolean;
+var copy_value: table_t;
+var other_free: boolean;
+var late: boolean;
+var target: bank_t;
+var comp_expected: table_t;
+var arriving: done_t;
 begin
   pop := false;
   freed := 0;
   drops := 0;
   took := false;
+  issued := false;
+  issued_comp := false;
   if parse_state = P_CHECK then
     entry := entry_now();
   end;
 
+  -- The head is copied in any cycle in which no wordline is in the egress,
+  -- which is the cycle after wl_done or its first cycle as head.
+  if WEAK_COPY_AT_TAKE then
+    copy := took_last;
+  elsif WEAK_COPY_EARLY then
+    copy := took_last | !taken.valid;
+  else
+    copy := !taken.valid;
+  end;
+  copy := copy & rel_valid & !queue[0].copied;
+  if copy then
+    copy_value := bank[queue[0].tag];
+  end;
+  other_free := bank_free(1 - newest);
+  late := up_late;
+  up_late := false;
+  arriving := page_done;
+  undefine page_done;
+  page_done.valid := false;
+
+  -- The last beat in the egress is accepted at the port, and the issue
+  -- counter then has room again.
+  accept := taken.valid & !taken.accepted & taken.cycles = 0 & ready;
+
   -- The write buffer drains in any cycle in which no header reads the
   -- tracker, so a header right behind a completion takes the forwarded word.
-  read_port := parse_state = P_IDLE & head_valid;
+  read_port := parse_state = P_IDLE & head_valid & !head.table_write;
   if write_valid & !read_port then
     tracker[write_die] := write_data;
     write_valid := false;
@@ -522,18 +687,21 @@ begin
     undefine write_data;
   end;
 
-  -- sequencer issue, one read cycle per page
-  if rel_valid & ready then
+  -- sequencer issue, one read cycle per page and per compensation beat
+  if rel_valid & ready & (ahead < ISSUE_AHEAD | !taken.valid | taken.accepted | accept) then
     switch phase
     case ISSUE_LP:
       check_read(rel_slot[LP], rel_die, rel_wl, LP);
       phase := ISSUE_MP;
+      issued := true;
     case ISSUE_MP:
       check_read(rel_slot[MP], rel_die, rel_wl, MP);
       phase := ISSUE_UP;
+      issued := true;
     case ISSUE_UP:
       check_read(rel_slot[UP], rel_die, rel_wl, UP);
       phase := ISSUE_COMP;
+      issued := true;
     case ISSUE_COMP:
       if rel_aggr_ready then
         for p: page_t do
@@ -542,15 +710,27 @@ begin
             check_read(rel_aggr_slot[p], rel_die, rel_wl + 1, p);
           end;
         end;
-        took := true;
+        issued := true;
+        issued_comp := true;
+        comp_expected := queue[0].expected;
+        if comp_beat = COMP_BEATS - 1 then
+          took := true;
+          comp_beat := 0;
+        else
+          comp_beat := comp_beat + 1;
+        end;
       end;
     end;
   end;
 
-  -- last beat of the draining wordline
-  done := taken.valid & taken.cycles = 1 & ready;
-  if taken.valid & ready then
-    taken.cycles := taken.cycles - 1;
+  -- wl_done of the wordline in the egress
+  done := taken.valid & taken.accepted;
+  if taken.valid & !taken.accepted then
+    if taken.cycles > 0 then
+      taken.cycles := taken.cycles - 1;
+    elsif accept then
+      taken.accepted := true;
+    end;
   end;
   if done then
     assert taken.wl = sent_next[taken.die] "wordlines of a die left out of order";
@@ -589,7 +769,8 @@ begin
     taken.die := rel_die;
     taken.wl := rel_wl;
     taken.last := rel_last;
-    taken.cycles := DRAIN_CYCLES;
+    taken.cycles := PORT_CYCLES - 1;
+    taken.accepted := false;
     taken.victim := rel_slot;
     if !rel_last then
       taken.aggressor := rel_aggr_slot;
@@ -604,15 +785,59 @@ begin
     phase := ISSUE_LP;
   end;
 
+  -- victim queue entry of the UP completed in the cycle before
+  if arriving.valid then
+    assert queue_count < QUEUE_DEPTH "victim queue overflow";
+    queue[queue_count].die := arriving.die;
+    queue[queue_count].wl := arriving.wl;
+    queue[queue_count].tag := arriving.tag;
+    queue[queue_count].copied := false;
+    queue[queue_count].expected := arriving.expected;
+    queue_count := queue_count + 1;
+  end;
+
+  -- copy stage
+  if copy then
+    copies := copy_value;
+    if !took then
+      queue[0].copied := true;
+      undefine queue[0].tag;
+    end;
+  end;
+
+  -- issue counter beyond the wordline in the egress
+  if took | !taken.valid | taken.accepted then
+    ahead := 0;
+  elsif issued & ahead < ISSUE_AHEAD then
+    ahead := ahead + 1;
+  end;
+
   -- parser
   switch parse_state
   case P_IDLE:
     if head_valid then
       assert head.header "data beat where a header was expected";
-      header := head;
-      pop := true;
-      read_data := tracker[head.id.die];
-      parse_state := P_CHECK;
+      if head.table_write then
+        -- After a UP the write goes into the other bank. It would wait if
+        -- that bank were taken, which the checks forbid.
+        if !up_since_write | other_free then
+          if up_since_write then
+            target := 1 - newest;
+          else
+            target := newest;
+          end;
+          bank[target] := head.contents;
+          newest := target;
+          up_since_write := false;
+          latest := head.contents;
+          pop := true;
+        end;
+      else
+        header := head;
+        pop := true;
+        read_data := tracker[head.id.die];
+        parse_state := P_CHECK;
+      end;
     end;
 
   case P_CHECK, P_WAIT:
@@ -690,6 +915,11 @@ begin
             open_valid := false;
             undefine open_die;
           end;
+          if WEAK_TAG_LATE then
+            up_late := true;
+          else
+            up_since_write := true;
+          end;
           if f = AGGRESSOR then
             for t: slot_t do
               if slots[t].valid & slots[t].die = d & slots[t].wl = w & slots[t].flag = AGGRESSOR
@@ -698,10 +928,11 @@ begin
               end;
             end;
           else
-            assert queue_count < QUEUE_DEPTH "victim queue overflow";
-            queue[queue_count].die := d;
-            queue[queue_count].wl := w;
-            queue_count := queue_count + 1;
+            page_done.valid := true;
+            page_done.die := d;
+            page_done.wl := w;
+            page_done.tag := newest;
+            page_done.expected := latest;
           end;
         end;
         assert !write_valid "tracker write buffer overflow";
@@ -753,6 +984,22 @@ begin
     end;
   end;
 
+  if late then
+    up_since_write := true;
+  end;
+
+  -- compensation beats move on towards the lookup
+  for i := 1 to LOOKUP_CYCLES - 1 do
+    lookups[LOOKUP_CYCLES + 1 - i] := lookups[LOOKUP_CYCLES - i];
+  end;
+  undefine lookups[1];
+  lookups[1].valid := issued_comp;
+  if issued_comp then
+    lookups[1].expected := comp_expected;
+  end;
+  took_last := took & (WEAK_COPY_AT_TAKE | WEAK_COPY_EARLY);
+  tidy_banks();
+
   -- release registers for the next cycle
   if queue_count > 0 then
     rel_valid := true;
@@ -800,7 +1047,18 @@ begin
     head_valid := false;
     undefine head;
   end;
-  if send & !head_valid & packet.active then
+  if send & !head_valid & packet.active & packet.table_write then
+    undefine b;
+    b.header := true;
+    b.tlast := true;
+    b.bad_page := false;
+    b.table_write := true;
+    b.contents := packet.contents;
+    head := b;
+    head_valid := true;
+    undefine packet;
+    packet.active := false;
+  elsif send & !head_valid & packet.active then
     switch packet.fault
     case SHORT:
       length := 1;
@@ -808,6 +1066,7 @@ begin
       length := DATA_BEATS;
     end;
     undefine b;
+    b.table_write := false;
     if packet.sent = 0 then
       b.header := true;
       b.tlast := false;
@@ -875,8 +1134,8 @@ invariant "waiting page and free slot at a cycle boundary"
 
 invariant "credits: hub, in flight, owed, pages in flight and slots held make nine"
   hub_credits + (credit_count + 4 - hub_count) % 4 + owed
-  + (packet.active & packet.sent = 0 ? 1 : 0)
-  + (head_valid & head.header ? 1 : 0)
+  + (packet.active & !packet.table_write & packet.sent = 0 ? 1 : 0)
+  + (head_valid & head.header & !head.table_write ? 1 : 0)
   + (parse_state = P_CHECK | parse_state = P_WAIT ? 1 : 0)
   + (SLOTS - free_slots()) = CREDITS;
 
@@ -889,3 +1148,15 @@ invariant "one slot per page"
 
 invariant "no error flag from a stream without a faulty packet"
   (error_length | error_order | error_rule) -> faults_left < FAULTS;
+
+invariant "no table is overwritten while a held wordline uses it"
+  (forall i: 0..QUEUE_DEPTH - 1 do
+     i < queue_count -> (queue[i].copied | bank[queue[i].tag] = queue[i].expected) end)
+  & (page_done.valid -> bank[page_done.tag] = page_done.expected);
+
+invariant "every compensation beat uses the table of the last write before its UP"
+  lookups[LOOKUP_CYCLES].valid -> copies = lookups[LOOKUP_CYCLES].expected;
+
+invariant "no write waits"
+  !(parse_state = P_IDLE & head_valid & head.table_write & up_since_write
+    & !bank_free(1 - newest));

@@ -32,6 +32,25 @@ def returned_after(result, position):
     return sum(count for where, count in result.credit_log if where >= position)
 
 
+def comp_page(table, victim, aggressor=None):
+    """Expected compensation page, the aggressor erased when there is none."""
+    if aggressor is None:
+        aggressor = [[BEAT_MASK] * BEATS_PER_PAGE] * 3
+    pages_in = victim + aggressor
+    return [compensate(table, [page[b] for page in pages_in]) for b in range(BEATS_PER_PAGE)]
+
+
+def comp_pages(result):
+    """Compensation pages that left, by (die, wordline)."""
+    return {(die, wl): page_data(result, index)
+            for index, (wl, kind, die) in enumerate(wordlines_out(result)) if kind == COMP}
+
+
+def tables(seed, count):
+    rng = random.Random(seed)
+    return [rng.getrandbits(64) for _ in range(count)]
+
+
 # normal operation
 
 def test_single_wordline_first_and_last():
@@ -104,7 +123,9 @@ def test_erased_aggressor_example():
     assert compensate(BEAT_MASK >> 192 & ~(1 << 47), words) == 0
 
 
-def test_table_write_with_pages_held_is_dropped():
+# table writes in flight
+
+def test_table_write_with_pages_held_is_taken():
     ones = [[BEAT_MASK] * BEATS_PER_PAGE] * 3
     events = [(table_header(1 << 63), True)]
     events += page_packet(0, 1, LP, ones[0], first=True, last=True)
@@ -113,9 +134,93 @@ def test_table_write_with_pages_held_is_dropped():
     events += page_packet(0, 1, UP, ones[2], last=True)
     result = run(events)
 
-    # every index bit is one, so entry 63 of the old table is sent
-    assert result.irq_error == ERROR_RULE
-    assert page_data(result, 3) == [BEAT_MASK] * BEATS_PER_PAGE
+    # every index bit is one, and entry 63 of the write before the UP is 0
+    assert result.irq_error == 0
+    assert page_data(result, 3) == [0] * BEATS_PER_PAGE
+
+
+def test_write_after_each_up():
+    # WL 7 leaves only when WL 8 is complete, after the write that follows
+    # its own UP, and keeps its table all the same
+    table = tables(5, 4)
+    data = {wl: pages(wl) for wl in (7, 8, 9)}
+    events = [(table_header(table[0]), True)]
+    events += wordline_packets(2, 7, data[7], first=True) + [(table_header(table[1]), True)]
+    events += wordline_packets(2, 8, data[8]) + [(table_header(table[2]), True)]
+    events += wordline_packets(2, 9, data[9], last=True) + [(table_header(table[3]), True)]
+    result = run(events)
+
+    assert result.irq_error == 0
+    assert comp_pages(result) == {
+        (2, 7): comp_page(table[0], data[7], data[8]),
+        (2, 8): comp_page(table[1], data[8], data[9]),
+        (2, 9): comp_page(table[2], data[9]),
+    }
+
+
+def test_write_between_single_wordline_runs():
+    table = tables(6, 3)
+    data = {(0, 1): pages(1, 0), (9, 4): pages(4, 9), (0, 2): pages(2, 0), (9, 5): pages(5, 9)}
+    events = [(table_header(table[0]), True)]
+    events += wordline_packets(0, 1, data[(0, 1)], first=True, last=True)
+    events += [(table_header(table[1]), True)]
+    events += wordline_packets(9, 4, data[(9, 4)], first=True, last=True)
+    events += wordline_packets(0, 2, data[(0, 2)], first=True, last=True)
+    events += [(table_header(table[2]), True)]
+    events += wordline_packets(9, 5, data[(9, 5)], first=True, last=True)
+    result = run(events)
+
+    assert result.irq_error == 0
+    assert comp_pages(result) == {
+        (0, 1): comp_page(table[0], data[(0, 1)]),
+        (9, 4): comp_page(table[1], data[(9, 4)]),
+        (0, 2): comp_page(table[1], data[(0, 2)]),
+        (9, 5): comp_page(table[2], data[(9, 5)]),
+    }
+
+
+def test_aggressor_only_wordline_takes_no_table():
+    table = tables(7, 3)
+    data = {wl: pages(wl) for wl in (0, 1)}
+    events = [(table_header(table[0]), True)]
+    events += wordline_packets(0, 0, data[0], first=True)
+    events += [(table_header(table[1]), True)]
+    events += wordline_packets(0, 1, data[1], aggressor_only=True)
+    events += [(table_header(table[2]), True)]
+    events += wordline_packets(0, 1, data[1], first=True, last=True)
+    result = run(events)
+
+    assert result.irq_error == 0
+    assert comp_pages(result) == {
+        (0, 0): comp_page(table[0], data[0], data[1]),
+        (0, 1): comp_page(table[2], data[1]),
+    }
+
+
+def test_write_between_short_up_and_its_resend():
+    table = tables(8, 2)
+    data = pages(3)
+    events = [(table_header(table[0]), True)]
+    events += page_packet(0, 3, LP, data[0], first=True, last=True)
+    events += page_packet(0, 3, MP, data[1], last=True)
+    events += page_packet(0, 3, UP, data[2][:10], last=True)
+    events += [(table_header(table[1]), True)]
+    events += page_packet(0, 3, UP, data[2], last=True)
+    result = run(events)
+
+    assert result.irq_error == ERROR_LENGTH
+    assert page_data(result, 3) == comp_page(table[1], data)
+
+
+def test_multi_beat_table_write_is_not_taken():
+    table = tables(9, 2)
+    data = pages(3)
+    events = [(table_header(table[0]), True), (table_header(table[1]), False), (0, True)]
+    events += wordline_packets(0, 3, data, first=True, last=True)
+    result = run(events)
+
+    assert result.irq_error == ERROR_LENGTH
+    assert page_data(result, 3) == comp_page(table[0], data)
 
 
 # errors and their credits
@@ -273,6 +378,37 @@ def test_hub_reset_mid_page_aborts_it():
     assert result.irq_error == 0
     assert len(wordlines_out(result)) == 4
     assert result.credit_log[1] == (300, 9)
+
+
+def test_hub_reset_keeps_an_accepted_write():
+    table = tables(10, 2)
+    data = pages(4)
+    lp = page_packet(0, 4, LP, data[0], first=True, last=True)
+    rest = page_packet(0, 4, MP, data[1], last=True) + page_packet(0, 4, UP, data[2], last=True)
+    before = [(table_header(table[0]), True)] + lp + [(table_header(table[1]), True), HUB_RESET]
+
+    # The hub resends its last finished page and the write after it, and the
+    # block keeps the accepted write also where only the page or nothing is
+    # resent.
+    for resend in (lp + [(table_header(table[1]), True)], lp, []):
+        result = run(before + resend + rest)
+        assert result.irq_error == 0
+        assert page_data(result, 3) == comp_page(table[1], data)
+
+
+def test_core_reset_clears_every_table():
+    table = tables(11, 2)
+    data = {wl: pages(wl) for wl in (0, 1)}
+    events = [(table_header(table[0]), True)]
+    events += wordline_packets(0, 0, data[0], first=True)
+    events += [(table_header(table[1]), True)]
+    events += page_packet(0, 1, LP, data[1][0], last=True)
+    events += [CORE_RESET]
+    events += wordline_packets(0, 0, data[0], first=True, last=True)
+    result = run(events)
+
+    assert result.irq_error == 0
+    assert comp_pages(result) == {(0, 0): [0] * BEATS_PER_PAGE}
 
 
 def test_core_reset_clears_everything():

@@ -70,7 +70,6 @@ module heulandite
   logic                page_free;
   logic                page_credit;
   logic [SLOT_W-1:0]   page_slot;
-  logic                slots_empty;
   logic                deadlock;
 
   // parser to page buffer and engine
@@ -80,6 +79,7 @@ module heulandite
   logic [DATA_W-1:0]   wr_data;
   logic                table_we;
   logic [TABLE_W-1:0]  table_data;
+  logic                table_bank;
 
   // scoreboard to sequencer
   logic                rel_valid;
@@ -95,6 +95,10 @@ module heulandite
   logic [SLOT_W-1:0]   rel_aggr_slot_up;
   logic                rel_take;
   logic                wl_done;
+
+  // scoreboard to engine
+  logic                table_copy;
+  logic                table_copy_bank;
 
   // read path
   logic [SLOTS-1:0]    read_enable;
@@ -181,7 +185,6 @@ module heulandite
     .page_free           (page_free),
     .page_credit         (page_credit),
     .page_slot           (page_slot),
-    .slots_empty         (slots_empty),
     .deadlock            (deadlock),
     .wr_valid            (wr_valid),
     .wr_slot             (wr_slot),
@@ -189,6 +192,7 @@ module heulandite
     .wr_data             (wr_data),
     .table_we            (table_we),
     .table_data          (table_data),
+    .table_bank          (table_bank),
     .irq_error           (irq_error)
   );
 
@@ -220,13 +224,13 @@ module heulandite
     .alloc_first         (alloc_first),
     .alloc_last          (alloc_last),
     .alloc_aggr_only     (alloc_aggr_only),
+    .alloc_bank          (table_bank),
     .alloc_grant         (alloc_grant),
     .alloc_slot          (alloc_slot),
     .page_done           (page_done),
     .page_free           (page_free),
     .page_credit         (page_credit),
     .page_slot           (page_slot),
-    .slots_empty         (slots_empty),
     .deadlock            (deadlock),
     .rel_valid           (rel_valid),
     .rel_die             (rel_die),
@@ -241,6 +245,8 @@ module heulandite
     .rel_aggr_slot_up    (rel_aggr_slot_up),
     .rel_take            (rel_take),
     .wl_done             (wl_done),
+    .table_copy          (table_copy),
+    .table_copy_bank     (table_copy_bank),
     .credit_add          (credit_add)
   );
 
@@ -270,16 +276,19 @@ module heulandite
   hl_comp_engine #(
     .LANES (LANES)
   ) u_comp_engine (
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .scan_en     (scan_en),
-    .table_we    (table_we),
-    .table_data  (table_data),
-    .port_data   (port_data),
-    .engine_load (engine_load),
-    .engine_kind (engine_kind),
-    .engine_half (engine_half),
-    .engine_data (engine_data)
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .scan_en         (scan_en),
+    .table_we        (table_we),
+    .table_data      (table_data),
+    .table_bank      (table_bank),
+    .table_copy      (table_copy),
+    .table_copy_bank (table_copy_bank),
+    .port_data       (port_data),
+    .engine_load     (engine_load),
+    .engine_kind     (engine_kind),
+    .engine_half     (engine_half),
+    .engine_data     (engine_data)
   );
 
   hl_egress #(

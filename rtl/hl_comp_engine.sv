@@ -4,6 +4,8 @@
 // on the aggressor ports for a victim marked last). Data pages pass through
 // from their victim port. With LANES = 128 a compensation beat takes two cycles, the lower half
 // of the cells first, and each half is loaded into its half of the register.
+// Table writes land in one of two banks, and the bank of the next wordline
+// to leave is copied into the lane groups' tables ahead of its compensation page.
 module hl_comp_engine
   import hl_pkg::*;
 #(
@@ -13,9 +15,14 @@ module hl_comp_engine
   input  logic               core_rst,
   input  logic               scan_en,
 
-  // table write from the parser
+  // table write from the parser, into the bank that table_bank names
   input  logic               table_we,
   input  logic [TABLE_W-1:0] table_data,
+  input  logic               table_bank,
+
+  // copy of a bank into the lane groups, from the scoreboard
+  input  logic               table_copy,
+  input  logic               table_copy_bank,
 
   input  logic [DATA_W-1:0]  port_data [6],
 
@@ -33,6 +40,34 @@ module hl_comp_engine
   localparam bit SPLIT = LANES < DATA_W;
 
   logic [GROUP_W-1:0] lookup [LANE_GROUPS];
+  logic [TABLE_W-1:0] bank [2];
+  logic [TABLE_W-1:0] table_source;
+
+  // Two banks hold the tables of wordlines that are not yet copied and of
+  // the newest write. Both are cleared by a core reset, as are the copies.
+  for (genvar k = 0; k < 2; k++) begin : g_bank
+    logic               bank_clk;
+    logic [TABLE_W-1:0] bank_q;
+
+    hl_clock_gate u_bank_gate (
+      .clk       (core_clk),
+      .enable    ((table_we & (table_bank == 1'(k))) | core_rst),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (core_rst) begin
+        bank_q <= '0;
+      end else begin
+        bank_q <= table_data;
+      end
+    end
+
+    assign bank[k] = bank_q;
+  end
+
+  assign table_source = bank[table_copy_bank];
 
   // The table is held once per 64 lanes, so that each table flop drives the
   // lookups of 64 lanes and not of all of them.
@@ -43,7 +78,7 @@ module hl_comp_engine
 
     hl_clock_gate u_table_gate (
       .clk       (core_clk),
-      .enable    (table_we | core_rst),
+      .enable    (table_copy | core_rst),
       .scan_en   (scan_en),
       .gated_clk (table_clk)
     );
@@ -52,7 +87,7 @@ module hl_comp_engine
       if (core_rst) begin
         table_q <= '0;
       end else begin
-        table_q <= table_data;
+        table_q <= table_source;
       end
     end
 

@@ -4,7 +4,8 @@
 // its first data beat until the scoreboard grants a slot, then streams its
 // beats to the page buffer and updates the tracker when beat 511 ends it.
 // Bad packets are drained through tlast and flagged, and a flush aborts the
-// packet in progress without touching the tracker.
+// packet in progress without touching the tracker. A table write is taken at
+// its header, whatever the block holds, into the newest or the free bank.
 module hl_parser
   import hl_pkg::*;
 (
@@ -43,7 +44,6 @@ module hl_parser
   output logic                page_free,
   output logic                page_credit,
   output logic [SLOT_W-1:0]   page_slot,
-  input  logic                slots_empty,
   input  logic                deadlock,
 
   // page buffer
@@ -55,6 +55,7 @@ module hl_parser
   // engine table
   output logic                table_we,
   output logic [TABLE_W-1:0]  table_data,
+  output logic                table_bank,
 
   output logic [3:0]          irq_error
 );
@@ -113,6 +114,9 @@ module hl_parser
 
   logic                config_single;
   logic                table_apply;
+  logic                victim_complete;
+  logic                newest_bank;
+  logic                newest_taken;
   logic                clear_apply;
   logic [2:0]          error_set;
   logic [2:0]          error_clear;
@@ -424,7 +428,7 @@ module hl_parser
 
   // configuration packets
   assign config_single = header_accept & fifo_last;
-  assign table_apply = config_single & (head_kind == KIND_TABLE) & slots_empty;
+  assign table_apply = config_single & (head_kind == KIND_TABLE);
   assign clear_apply = config_single & (head_kind == KIND_CLEAR);
 
   hl_clock_gate u_table_gate (
@@ -446,12 +450,32 @@ module hl_parser
     end
   end
 
+  // Table banks. A write goes into the newest bank, or into the other one
+  // once a victim UP has taken the newest as its tag. Beat 511 sets the taken
+  // bit itself, so a write accepted in the next cycle already moves on. The
+  // bank is written a cycle after the header, while table_bank names it.
+  assign victim_complete = page_complete & (hdr_page == PAGE_UP) & ~hdr_aggr_only;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      newest_bank <= 1'b0;
+      newest_taken <= 1'b0;
+    end else if (table_apply) begin
+      newest_bank <= newest_bank ^ newest_taken;
+      newest_taken <= 1'b0;
+    end else if (victim_complete) begin
+      newest_taken <= 1'b1;
+    end
+  end
+
+  assign table_bank = newest_bank;
+
   // error flags
   always_comb begin
     error_set = '0;
     error_set[ERR_LENGTH] = page_short | page_long | (hold_accept & fifo_last) | (header_accept & fifo_last & (head_kind == KIND_PAGE)) | (header_accept & ~fifo_last & ((head_kind == KIND_TABLE) | (head_kind == KIND_CLEAR)));
     error_set[ERR_ORDER] = lookup & ~duplicate & ~rule_break & order_break;
-    error_set[ERR_RULE] = (lookup & ~duplicate & rule_break) | (header_accept & (head_kind == KIND_RESERVED)) | (config_single & (head_kind == KIND_TABLE) & ~slots_empty);
+    error_set[ERR_RULE] = (lookup & ~duplicate & rule_break) | (header_accept & (head_kind == KIND_RESERVED));
   end
 
   assign error_clear = clear_apply ? fifo_data[HDR_CLEAR_LSB +: 3] : 3'b000;

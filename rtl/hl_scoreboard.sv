@@ -7,6 +7,8 @@
 // every slot with both marks is freed in that cycle and may be granted at
 // once to the page waiting at the parser. Credits go out one per freed slot
 // and per dropped page, and after a reset as a recount of free slots plus one.
+// Each queued victim keeps the table bank that its UP took, and the head's
+// bank is copied into the engine once the wordline ahead of it has left.
 module hl_scoreboard
   import hl_pkg::*;
 (
@@ -26,13 +28,13 @@ module hl_scoreboard
   input  logic                alloc_first,
   input  logic                alloc_last,
   input  logic                alloc_aggr_only,
+  input  logic                alloc_bank,
   output logic                alloc_grant,
   output logic [SLOT_W-1:0]   alloc_slot,
   input  logic                page_done,
   input  logic                page_free,
   input  logic                page_credit,
   input  logic [SLOT_W-1:0]   page_slot,
-  output logic                slots_empty,
   output logic                deadlock,
 
   // sequencer
@@ -49,6 +51,10 @@ module hl_scoreboard
   output logic [SLOT_W-1:0]   rel_aggr_slot_up,
   input  logic                rel_take,
   input  logic                wl_done,
+
+  // engine table copies
+  output logic                table_copy,
+  output logic                table_copy_bank,
 
   // credit link
   output logic [CREDIT_W-1:0] credit_add
@@ -90,6 +96,8 @@ module hl_scoreboard
   logic                push;
   logic                push_other;
   logic [1:0]          push_bit;
+  logic [1:0]          queue_bank;
+  logic                head_copied;
 
   // aggressor search per queue entry
   logic [1:0]          aggr_ready;
@@ -298,7 +306,17 @@ module hl_scoreboard
       entry_q <= arriving;
     end
 
+    // Table bank of the victim, beside the packed entry. The parser's newest
+    // bank at the push is still the one of the UP's beat 511, a cycle
+    // earlier, because a write accepted now moves it only at this edge.
+    logic bank_q;
+
+    always_ff @(posedge queue_clock) begin
+      bank_q <= alloc_bank;
+    end
+
     assign queue[k] = entry_q;
+    assign queue_bank[k] = bank_q;
   end
 
   assign rel_die = queue[head].die;
@@ -375,6 +393,23 @@ module hl_scoreboard
     end
   end
 
+  // Table copy. The head's bank is copied into the engine once no earlier
+  // wordline is in the egress: in the cycle after wl_done, or as the head
+  // arrives with the egress idle. The copy is made once per wordline, since
+  // its bank may be rewritten as soon as it is copied.
+  assign table_copy = rel_valid & ~taken & ~head_copied;
+  assign table_copy_bank = queue_bank[head];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      head_copied <= 1'b0;
+    end else if (rel_take) begin
+      head_copied <= 1'b0;
+    end else if (table_copy) begin
+      head_copied <= 1'b1;
+    end
+  end
+
   // Deadlock: a page waits with every slot held, and neither the wordline
   // in the egress nor the head of the queue can finish. The flag may come
   // late, so both terms are registered first.
@@ -389,14 +424,6 @@ module hl_scoreboard
       waiting_full <= alloc_request & (free_vector == '0);
       finishing <= can_finish;
       deadlock <= waiting_full & ~finishing;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      slots_empty <= 1'b1;
-    end else begin
-      slots_empty <= valid_next == '0;
     end
   end
 
@@ -460,5 +487,13 @@ module hl_scoreboard
 
   queue_room: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     push |-> !(&queue_valid) || rel_take);
+
+  // With two victims queued the head has had its copy, so at most one held
+  // wordline waits for its bank and a table write always finds a free one.
+  one_bank_waiting: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    &queue_valid |-> head_copied);
+
+  copy_before_take: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+    rel_take |-> head_copied);
 
 endmodule
