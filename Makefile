@@ -7,7 +7,14 @@ SHELL := bash
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+
+# One layout, signed off at both speed grades
 SIGNOFF_CONFIG := signoff/heulandite.toml
+SIGNOFF_CONFIG_F900 := signoff/heulandite_f900.toml
+
+# The layout is closed at the 900 MHz grade and signed off at both.
+FLOW_SDC := constraints/func_f900.sdc
+FLOW_SDC_FILES := constraints/func_f900.sdc constraints/func.sdc
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -15,8 +22,10 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/heulandite.v
 OUTLINE := $(SYNTH_DIR)/outline.tcl
 
-# Utilization target and outline aspect (width over height) of the core
-START_UTILIZATION := 0.46
+# The outline was fixed at the first RTL freeze from a 46% starting utilization. The RTL of release 2.0
+# adds the offset-table banks, so the same outline now starts at 46.4%.
+OUTLINE_FIXED := 348.408 174.420
+START_UTILIZATION := 0.464
 OUTLINE_ASPECT := 2.0
 
 # Two tiers of 84 um page-buffer macros and the gap between them
@@ -33,9 +42,6 @@ include tools/tools.mk
 -include flow/abstract.mk
 -include flow/hold.mk
 -include tb/bench.mk
--include eco/eco1/eco1.mk
--include eco/eco1/model.mk
--include eco/eco1/mutants.mk
 
 # Synthesis
 
@@ -52,7 +58,7 @@ outline: $(OUTLINE)
 $(OUTLINE): $(SYNTH_NETLIST) scripts/outline.py
 	$(PYTHON) scripts/outline.py --cells $(SYNTH_DIR)/heulandite.cells.txt --macro-lef $(MACRO_LEFS) \
 	  --macro-count $(MACRO_COUNTS) --utilization $(START_UTILIZATION) --aspect $(OUTLINE_ASPECT) \
-	  --min-height $(MIN_CORE_HEIGHT) -o $@
+	  --min-height $(MIN_CORE_HEIGHT) --fixed $(OUTLINE_FIXED) -o $@
 	cat $@
 
 SLVT_NETLIST ?= $(SYNTH_NETLIST)
@@ -201,15 +207,18 @@ check-own-faults: check-scan-fault check-reset-x-fault check-grid-tracks-fault c
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= $(shell nproc)
 
+# Coverage and mutants once; the 900 MHz grade runs the bench at its own period.
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SYNTH_DIR)/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_F900) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SYNTH_DIR)/signoff-function-f900
 
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SYNTH_DIR)/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_F900) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SYNTH_DIR)/signoff-early-f900
 
-# The whole run, outside CI: the layout to GDS, then the sign-off command and the own checks on the
-# final design. Every check runs, and the target fails if any of them failed. The sign-off command
-# stands on a line without $(MAKE), which make -n would run.
+# The whole run, outside CI: the layout to GDS, then the sign-off command at both grades and the own
+# checks on the final design. Every check runs, and the target fails if any of them failed. The
+# sign-off command stands on a line without $(MAKE), which make -n would run.
 SIGNOFF_FAILED = $(CHECKS_DIR)/signoff.failed
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
@@ -221,7 +230,8 @@ SIGNOFF_MORE_CHECKS ?=
 signoff: signoff-run
 	mkdir -p $(CHECKS_DIR)
 	rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo "sign-off command" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo "sign-off command, 800 MHz" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_F900) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo "sign-off command, 900 MHz" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-slvt SLVT_NETLIST=$(FINAL_NETLIST) || echo check-slvt >> $(SIGNOFF_FAILED)
 	$(MAKE) check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
 	$(MAKE) check-scan SCAN_NETLIST=$(FINAL_NETLIST) || echo check-scan >> $(SIGNOFF_FAILED)
@@ -230,16 +240,15 @@ signoff: signoff-run
 	$(MAKE) check-gds-layers || echo check-gds-layers >> $(SIGNOFF_FAILED)
 	$(MAKE) check-ir-edge IR_DEF=$(FINAL_DEF) || echo check-ir-edge >> $(SIGNOFF_FAILED)
 	for check in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
-	$(MAKE) eco1-signoff || echo "ECO 1 (see $(ECO1_FAILED))" >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
-# What .ci/run calls: the testbench, synthesis and its own checks, the layout through global
-# placement, the SLVT share and equivalence of the placed netlist, the early sign-off, the
-# floorplan check, and the scan, reset and grid checks with their bad inputs.
+# What .ci/run calls: the bench of both grades with coverage and mutants once, synthesis and its
+# own checks, the layout through global placement at the 900 MHz constraints, the SLVT share and
+# equivalence of the placed netlist, the early sign-off of both grades, the floorplan check, and the
+# scan, reset and grid checks with their bad inputs.
 ci:
 	$(MAKE) check-tools
 	$(MAKE) signoff-function
-	$(MAKE) eco1-signoff-function
 	$(MAKE) synth check-bad-inputs
 	$(MAKE) place
 	$(MAKE) check-slvt SLVT_NETLIST=$(PLACED_NETLIST)

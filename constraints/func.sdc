@@ -2,8 +2,13 @@
 # Times in ps, capacitance in fF.
 
 # core_clk
-create_clock -name core_clk -period 1250 [get_ports core_clk]
-set_clock_uncertainty -setup 37.5 [get_clocks core_clk]
+# A speed grade's own file sets the period and its 3% setup uncertainty, then reads this one.
+if {![info exists core_clk_period]} {
+    set core_clk_period 1250
+    set core_clk_setup_uncertainty 37.5
+}
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_clk_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # hub_clk

@@ -5,7 +5,7 @@ LAYOUT_PLATFORM = $(LAYOUT_DIR)/platform
 LAYOUT_KIT ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_CPUS ?= 4-7
 LAYOUT_THREADS ?= 4
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= $(FLOW_SDC)
 SYNTH_NETLIST ?= build/synth/heulandite.v
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 OUTLINE ?= build/synth/outline.tcl
@@ -51,7 +51,7 @@ flow/pins/north_order.tsv: flow/pins/north_order.tcl
 	tclsh $< > $@
 
 # stages
-$(LAYOUT_DIR)/1_floorplan.def: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_NETLIST) $(OUTLINE) $(LAYOUT_SDC)
+$(LAYOUT_DIR)/1_floorplan.def: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_NETLIST) $(OUTLINE) $(FLOW_SDC_FILES)
 	$(call layout_stage,flow/floorplan.tcl,netlist,1_floorplan)
 
 $(LAYOUT_DIR)/2_grid.def: flow/grid.tcl $(LAYOUT_DIR)/1_floorplan.def

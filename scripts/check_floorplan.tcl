@@ -4,8 +4,9 @@
 # environment of flow/layout.mk. Prints PASS or FAIL for each rule and
 # exits 1 on any FAIL.
 
-set start_utilization 0.46
-set start_tolerance 0.01
+# The outline was fixed at 46%; the offset-table banks of release 2.0 start it at 46.4%.
+set start_utilization 0.464
+set start_tolerance 0.005
 set placed_utilization_max 0.65
 set aspect_range {1.9 2.1}
 set removed_layers {V7 M8 V8 M9 V9 Pad}
@@ -90,7 +91,7 @@ set start [expr {$outline::cell_area / $free}]
 set placed [expr {$placed_area / $free}]
 set aspect [expr {$die_width / $die_height}]
 if {abs($start - $start_utilization) > $start_tolerance} {
-    lappend problems [format "starting utilization %.1f%% is off %.0f%%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
+    lappend problems [format "starting utilization %.2f%% is off %.1f%%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
 }
 if {$placed > $placed_utilization_max} {
     lappend problems [format "placed utilization %.1f%% is over %.0f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_max}]]

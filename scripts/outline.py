@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--aspect", type=float, required=True, help="width over height")
     parser.add_argument("--min-height", type=float, default=0.0, help="least core height in um")
+    parser.add_argument("--fixed", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="an outline already fixed, in um; only the utilization is worked out")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -32,6 +34,8 @@ def main():
     # The macro tiers set a least height; the width then gives way and the aspect falls below the aim.
     height = max(height, ceil_to(args.min_height, ROW_UM))
     width = snap(core_area / height, SITE_UM)
+    if args.fixed:
+        width, height = args.fixed
     utilization = cell_area / (width * height - macros)
 
     with open(args.output, "w") as out:

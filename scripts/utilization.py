@@ -33,10 +33,10 @@ def main():
     aspect = width / height
 
     print(f"core {width:.3f} x {height:.3f} um, macros {macros:.1f} um2, cells {cell_area:.1f} um2")
-    print(f"starting utilization {100 * utilization:.2f}% (target {100 * args.target:.0f}%), "
+    print(f"starting utilization {100 * utilization:.2f}% (target {100 * args.target:.1f}%), "
           f"width over height {aspect:.3f}")
     if abs(utilization - args.target) > args.tolerance:
-        fail(f"utilization {100 * utilization:.2f}% is off the target {100 * args.target:.0f}% "
+        fail(f"utilization {100 * utilization:.2f}% is off the target {100 * args.target:.1f}% "
              f"by more than {100 * args.tolerance:.1f} points")
     if not args.aspect[0] <= aspect <= args.aspect[1]:
         fail(f"width over height {aspect:.3f} is outside {args.aspect[0]} to {args.aspect[1]}")

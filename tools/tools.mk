@@ -24,15 +24,15 @@ SYNTH_RUN = taskset -c $(SYNTH_CPUS)
 define synthesize
 	rm -rf $(1)/stages
 	mkdir -p $(1)
-	$(SYNTH_RUN) $(SYNTH_TOOL) tools/synth.tcl $(1) "$(2)" constraints/func.sdc $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	$(SYNTH_RUN) $(SYNTH_TOOL) tools/synth.tcl $(1) "$(2)" $(FLOW_SDC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(1)/synth.log
 endef
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl $(FLOW_SDC_FILES) design.json $(RTL_FILES)
 	$(call synthesize,$(SYNTH_DIR),)
 
-$(SYNTH_DIR)/lanes%/heulandite.v: tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
+$(SYNTH_DIR)/lanes%/heulandite.v: tools/synth.tcl $(FLOW_SDC_FILES) design.json $(RTL_FILES)
 	$(call synthesize,$(SYNTH_DIR)/lanes$*,$*)
 
 # Equivalence of a netlist against the RTL
