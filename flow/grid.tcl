@@ -40,9 +40,10 @@ proc add_m5_pairs {x0 x1 margin width spacing pitch} {
 # routed signals use only about 5% of the M5 tracks over the macros.
 #
 # The central channel holds the FIFO's register files in two columns with a
-# 4.3 um gap of rows between them. The nearest VSS strap stops 42 nm short
-# of those rows, so pdngen's channel repair adds one narrow VSS strap down
-# the gap (x = 162.35 um, 58 um long), the only VSS feed of the gap's rails.
+# 4.3 um gap of rows between them. The register files' own grid below cuts
+# the channel pairs over them and their halos, so pdngen's channel repair
+# adds one narrow pair down the gap (x = 162.25 and 162.44 um, 58 um long),
+# the only feed of the gap's rails.
 foreach channel $channels {
     lassign $channel x0 x1
     set count [add_m5_pairs $x0 $x1 1.5 0.12 0.072 5.4]
@@ -70,6 +71,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # The macros' M4 supply pins join the M5 straps that cross them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.54 0.27}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Small macros in the central channel
+#
+# The FIFO's register files and the tracker's macros sit in the central
+# channel, where only the narrow pairs would cross them (a single pair over
+# each west register file, which gave the block's worst drop). Pairs of
+# 0.312 um every 2.88 um over each of them take their current up to M6 in
+# place of the channel pairs. They end at the macros' edges, at least 8 um
+# below the north edge, so the pin script still finds the same free M5
+# tracks for the ports.
+define_pdn_grid -name channel_macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_64x28} \
+    -halo {0.54 0.27}
+add_pdn_stripe -grid channel_macros -layer M5 -width 0.312 -spacing 0.072 -pitch 2.88 -offset 0.6
+add_pdn_connect -grid channel_macros -layers {M4 M5}
+add_pdn_connect -grid channel_macros -layers {M5 M6}
 
 pdngen
 

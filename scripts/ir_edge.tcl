@@ -98,9 +98,11 @@ set volts(VSS) 0.0
 # reach of the north or south die edge. Sides: the edge sources and one on
 # each end of an M6 strap at the east or west die edge, where the block also
 # has supply pins. Pitch: the edge sources and points every P um along each M7
-# strap, counted from its south or north end. Length: sources every step
-# along every M7 strap, as sign-off feeds the strap pins. A source takes the
-# nodes inside its square, or the nearest one if there are none.
+# strap, counted from its south or north end. Rows: the edge sources and one
+# point on each M7 strap at every height in IR_FEED_ROWS, in um from the south
+# die edge. Length: sources every step along every M7 strap, as sign-off
+# feeds the strap pins. A source takes the nodes inside its square, or the
+# nearest one if there are none.
 proc write_sources {net file feed {pitch 0} {from south}} {
     set die [$::block getDieArea]
     set reach [expr {$::env(IR_EDGE_REACH) * $::dbu}]
@@ -148,6 +150,15 @@ proc write_sources {net file feed {pitch 0} {from south}} {
             }
             if {![llength $ends]} continue
             set points $ends
+            if {$feed eq "rows"} {
+                foreach row $::env(IR_FEED_ROWS) {
+                    set y [expr {[$die yMin] / $::dbu + $row}]
+                    if {$y <= $y0 || $y >= $y1} {
+                        error "feed row at $row um misses the M7 strap at x = $x um"
+                    }
+                    lappend points $y
+                }
+            }
             if {$feed eq "pitch"} {
                 set south [expr {$y0 + $width / 2}]
                 set north [expr {$y1 - $width / 2}]
@@ -205,6 +216,13 @@ proc solve {net feed tag {pitch 0} {from south}} {
 set feeds {edge length}
 if {[info exists ::env(IR_FEED_SIDES)] && $::env(IR_FEED_SIDES)} {
     lappend feeds sides
+}
+set rows {}
+if {[info exists ::env(IR_FEED_ROWS)]} {
+    set rows $::env(IR_FEED_ROWS)
+}
+if {[llength $rows]} {
+    lappend feeds rows
 }
 foreach net {VDD VSS} {
     foreach feed $feeds {
@@ -278,7 +296,8 @@ set report [open $out/report.txt w]
 set lines {}
 lappend lines "design     $::env(IR_DEF)"
 lappend lines [format "cells      %.1f mW at %s, activity %s, wires %s" $cell_mw $corner $activity $wires]
-lappend lines [format "macros     %d, %.1f mW" $macro_count $macro_mw]
+lappend lines [format "macros     %d, %.1f mW (%s MHz grade), constraints %s" $macro_count $macro_mw \
+    $::env(IR_GRADE) $::env(IR_SDC)]
 lappend lines [format "limit      %.1f%% of %.2f V, %.1f mV per rail" $limit_pct $supply $limit_mv]
 lappend lines ""
 lappend lines [format "%-4s  %-28s  %8s  %6s  %s" net feed "drop mV" "%" "worst pin (x, y um)"]
@@ -287,6 +306,7 @@ set feed_names {
     length "M7 along its length"
     sides "M7 ends and M6 east and west"
 }
+dict set feed_names rows "M7 ends and rows at [join $rows {, }]"
 foreach net {VDD VSS} {
     foreach feed $feeds {
         lassign $result($net,$feed) mv inst x y
@@ -331,6 +351,17 @@ if {[llength $pitches]} {
             lappend lines [format "FEED-PITCH %s: over %.1f mV at the smallest P tried, %.1f um" $net $limit_mv \
                 [lindex $pitches 0]]
         }
+    }
+}
+if {[llength $rows]} {
+    set rows_limit $::env(IR_ROWS_LIMIT_MV)
+    lappend lines ""
+    foreach net {VDD VSS} {
+        set mv [lindex $result($net,rows) 0]
+        set verdict [expr {$mv > $rows_limit ? "FAIL" : "PASS"}]
+        set relation [expr {$mv > $rows_limit ? "over" : "within"}]
+        lappend lines [format "FEED-ROWS %s: %s drops %.1f mV fed at the M7 ends and at %s um, %s %.1f mV" \
+            $verdict $net $mv [join $rows " and "] $relation $rows_limit]
     }
 }
 lappend lines ""
