@@ -243,14 +243,15 @@ signoff: signoff-run
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # What .ci/run calls: the bench of both grades with coverage and mutants once, synthesis and its
-# own checks, the layout through global placement at the 900 MHz constraints, the SLVT share and
-# equivalence of the placed netlist, the early sign-off of both grades, the floorplan check, and the
-# scan, reset and grid checks with their bad inputs.
+# own checks, the layout through global placement at the 900 MHz constraints, the pins against
+# release 1.2's, the SLVT share and equivalence of the placed netlist, the early sign-off of both
+# grades, the floorplan check, and the scan, reset and grid checks with their bad inputs.
 ci:
 	$(MAKE) check-tools
 	$(MAKE) signoff-function
 	$(MAKE) synth check-bad-inputs
 	$(MAKE) place
+	$(MAKE) check-pin-shapes check-pin-shapes-fault
 	$(MAKE) check-slvt SLVT_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) signoff-early

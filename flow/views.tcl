@@ -140,7 +140,7 @@ switch $step {
         # from every register as in sign-off, and the mode's own value goes
         # back on before writing.
         set_case_analysis $::env(VIEW_SCAN_CASE) [get_ports scan_en]
-        write_sdc $out/heulandite.$::env(VIEW_MODE).$corner.sdc
+        write_sdc $out/$::env(VIEW_NAME).$corner.sdc
     }
     corner {
         # The kit has one set of extraction rules, so the parasitics are the
