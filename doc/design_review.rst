@@ -46,8 +46,9 @@ Coverage marked open rests on a run that does not exist yet.
        deadlock when a write waits between a victim's aggressor pages.
      - serious
      - A table write is applied only when no slot is allocated, otherwise
-       dropped with the rule error. This is the rule of release 1.1, which
-       ECO 1 replaces in release 1.2 (E1 to E4).
+       dropped with the rule error. This was the rule of release 1.1. ECO 1
+       replaced it in release 1.2 with the banks, and release 2.0 has them
+       in its RTL (E1 to E4).
      - ``test=table``; ``test=workload`` starts with a table write
    * - R4
      - A reset of one domain broke the framing. After a hub reset the parser
@@ -185,10 +186,14 @@ ECO 1 review
 ------------
 
 Findings E1 to E13 came from a review of ECO 1, the offset table written in
-flight, before design work on it. The specification's section ECO 1: the
-offset table written in flight and the interface's rules for the offset
-table hold their fixes. The directed tests print their names as
-``table: NAME`` in the ``test=table`` run of the release 1.2 bench.
+flight, before design work on it. The specification's section Offset table
+banks and the interface's rules for the offset table hold their fixes. The
+directed tests print their names as ``table: NAME`` in the ``test=table``
+run of the bench. Release 1.2 was built as an ECO, and some rows were
+covered by the ECO's own machinery (its weakened models, its sign-off
+configuration ``heulandite_eco1`` and its flow). That machinery stays at
+commit a00d02b, and those rows now say what covers them in release 2.0, if
+anything does.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +215,11 @@ table hold their fixes. The directed tests print their names as
      - Directed tests in ``test=table``: "writes after every UP at full
        rate" (a write behind each of eight UPs, every compensation page
        checked, and the LP behind each write done within 513 + 64 + 16
-       core cycles of the write) and "model case 1" in both forms; message model, and its weakened design
-       that frees a bank only when its page has left, which fails on "no
-       write waits" (``make model-eco1-messages-bank-late``)
+       core cycles of the write) and "model case 1" in both forms; message
+       model (``make model``); ``make table-mutants``. In release 1.2 the
+       message model's weakened design that frees a bank only when its page
+       has left failed on "no write waits" (``make
+       model-eco1-messages-bank-late``, commit a00d02b)
    * - E2
      - A write queued straight behind a UP became that UP's table. The
        queue loaded the UP's entry and tag a cycle after beat 511, while the
@@ -224,9 +231,11 @@ table hold their fixes. The directed tests print their names as
        the case.
      - Directed tests in ``test=table``: "write straight behind a UP, FIFO
        full" (also with a write before the UP) and "model case 3" in its
-       three forms; pipeline model, and its weakened design that sets
-       the bit with the queue entry, a cycle late, which fails on "no table
-       is overwritten" (``make model-eco1-pipeline-tag-late``)
+       three forms; pipeline model (``make model``); ``make
+       table-mutants``. In release 1.2 the pipeline model's weakened design
+       that sets the bit with the queue entry, a cycle late, failed on "no
+       table is overwritten" (``make model-eco1-pipeline-tag-late``, commit
+       a00d02b)
    * - E3
      - A copy made when the sequencer saw the previous compensation page end
        reached that page's last beats, which are looked up four cycles after
@@ -240,12 +249,12 @@ table hold their fixes. The directed tests print their names as
        consecutive wordlines" (every beat of both pages checked), "start
        with the egress idle", "lone wordline with the egress idle", "model
        case 4" and "model case 5" with ``m_axis_tready`` low around the
-       last beats; pipeline model, and its
-       two weakened designs that copy in the cycle after the take or when
-       the previous page ends, which fail on "every compensation beat uses
-       the table of the last write before its UP"
-       (``make model-eco1-pipeline-copy-at-take``,
-       ``make model-eco1-pipeline-copy-early``)
+       last beats; pipeline model (``make model``); ``make table-mutants``.
+       In release 1.2 the pipeline model's two weakened designs that copy in
+       the cycle after the take or when the previous page ends failed on
+       "every compensation beat uses the table of the last write before its
+       UP" (``make model-eco1-pipeline-copy-at-take`` and
+       ``model-eco1-pipeline-copy-early``, commit a00d02b)
    * - E4
      - Skipping the copy when the tag names the bank copied last sent a
        wordline out with a stale table once that bank had been freed and
@@ -256,15 +265,17 @@ table hold their fixes. The directed tests print their names as
      - Directed tests in ``test=table``: "die switch with writes between
        single-wordline runs", "single-wordline runs, each from an idle
        egress", "writes one wordline apart" and "model case 2" in both
-       forms; message model's weakened design that skips the copy (``make
-       model-eco1-messages-copy-skip``)
+       forms; message model (``make model``); ``make table-mutants``. In
+       release 1.2 the message model's weakened design that skips the copy
+       failed (``make model-eco1-messages-copy-skip``, commit a00d02b)
    * - E5
      - The message model has no timing, so E2 and E3 cannot show in it.
      - minor
      - The pipeline model gains the writes, the banks, the tags and the copy
        stage as well.
-     - ``make model`` (``make model-eco1-pipeline`` and its weakened
-       designs)
+     - ``make model`` (the pipeline model with the writes, banks, tags and
+       copy stage). Its weakened designs ran in release 1.2 (``make
+       model-eco1-*``, commit a00d02b) and are not run in release 2.0
    * - E6
      - The ``[frozen]`` table cannot keep placement or logic, because
        release 1.1's database is filled, the sweep removes cells and the ECO
@@ -275,20 +286,23 @@ table hold their fixes. The directed tests print their names as
        targets, and remove fill only where the new cells go. The flow
        takes every filler out while the new cells are placed and puts
        them back after the ECO round.
-     - Frozen check in the sign-off run of ``heulandite_eco1`` (run
-       eco1-g): ports, pins, pin order and outline unchanged; nets
-       rerouted over its goal and listed in the pending list
+     - Covered in release 1.2 by the frozen check of ``heulandite_eco1``
+       (run eco1-g, commit a00d02b): ports, pins, pin order and outline
+       unchanged, nets rerouted over its goal. Release 2.0 has no ECO. Its
+       ports, pin shapes and outline are held to release 1.2's by the
+       checks of F1
    * - E7
      - ``slots_empty``, and the parser's table register if the banks take
        the header directly, lose their readers and become dead scan flops.
        Sweeping them cuts a chain.
      - minor
      - The banks load from the parser's table register, which keeps its
-       readers, so only ``slots_empty`` is left without one. It is swept
-       and its chain rejoined.
-     - Scan shift through every chain of the ECO netlist (``make
-       check-scan`` on the ECO's final netlist) and the floorplan and scan
-       check on the ECO's final DEF
+       readers, so only ``slots_empty`` is left without one. The ECO swept
+       it and rejoined its chain. Release 2.0 removes it from the RTL.
+     - Covered in release 1.2 by ``make check-scan`` on the ECO's final
+       netlist and the floorplan and scan check on its final DEF (commit
+       a00d02b). Now ``make check-scan`` and ``make check-floorplan`` on
+       the final layout (run release-2.0)
    * - E8
      - At ``LANES`` = 128 the engine has two lane-group copies, not four.
      - minor
@@ -298,23 +312,30 @@ table hold their fixes. The directed tests print their names as
      - The locked bench already has the twelve runs that sign-off allows.
      - minor
      - The new directed tests go inside ``test=table``.
-     - ECO bench run of ``test=table`` (sign-off's bench check of
-       ``heulandite_eco1``)
+     - Sign-off's bench check of ``heulandite`` and ``heulandite_f900``
+       (``test=table``). In release 1.2 that of ``heulandite_eco1`` (commit
+       a00d02b)
    * - E10
      - A tag packed into the victim queue entry renumbers every bit of the
        entry, so register names no longer match for the cone transfer.
      - minor
      - The tag is a register of its own on the queue entry's clock gate.
-     - Equivalence of the ECO's final netlist with the patched RTL in the
-       sign-off run of ``heulandite_eco1`` (run eco1-g)
+     - Covered in release 1.2 by the equivalence of the ECO's final netlist
+       with the patched RTL in the sign-off run of ``heulandite_eco1`` (run
+       eco1-g, commit a00d02b). Release 2.0 carries no cone into a routed
+       database, so the case no longer arises, and the tag stays a register
+       of its own
    * - E11
      - Tag and pointer flops on the engine's branch would add scan hops
        between clock-gate branches, and hold cells with them.
      - minor
      - Tag and pointer flops take the scoreboard's and the parser's own
        branches. Only the bank clock gates hang off the engine's branch.
-     - Hold census of the ECO layout (``make hold-census`` on the ECO's
-       final DEF, run by ``make eco1-signoff``)
+     - Covered in release 1.2 by the hold census of the ECO's layout (``make
+       hold-census`` in ``make eco1-signoff``, commit a00d02b). Release 2.0
+       builds its clock tree and chains afresh, with the stitch rule of the
+       specification. Now ``make hold-census`` on the final layout (run
+       release-2.0)
    * - E12
      - The core-reset recovery did not say which table the hub must
        rewrite.
@@ -331,3 +352,89 @@ table hold their fixes. The directed tests print their names as
      - Harmless. The copy, a cycle after the release, still comes 510
        cycles before that UP completes, and the specification says so.
      - None, a correction of the text
+
+Release 2.0 review
+------------------
+
+Findings F1 to F6 came from a review of the specification's section Release
+2.0 and the 900 MHz grade before design work on it, and the section holds
+their fixes. Run release-2.0 is the whole ``make signoff`` of release 2.0,
+and the rows that name it are open until it has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Strengthening the central channel's M5 pairs moves the north ports,
+       which must keep release 1.2's shapes. The pairs run the full height,
+       and the pin placement puts each port on an M5 track clear of every
+       strap at the edge. The channel's 956 M5 tracks hold 569 ports beside
+       16 straps. Pairs every 2.7 um take about 96 more tracks where about 63
+       ports sit, and straps widened to 0.24 um take about 40 where 26 sit.
+     - serious
+     - Every new or wider strap in the central channel stops short of the
+       north port band, so the pin placement finds the same free tracks.
+     - The pin check on the floorplan against release 1.2's pin order and
+       shapes, before routing (``make check-pin-shapes``); the LEF abstract
+       compared with release 1.2's among the hand-off checks (``make
+       check-handoff-abstract-release``)
+   * - F2
+     - Wider M6 straps everywhere overload the south pin bands. A 0.288 um
+       strap blocks 7 M6 tracks. At 10 tracks a strap (the 20% budget) the
+       south read band goes from 102% to about 110% of the router's adjusted
+       M6 capacity, the south write band from 100% to 108% and the tier gap
+       from 94% to 102%.
+     - serious
+     - M6 is widened only over the north half, where the FIFO's worst pin
+       is and the bands run at 56 to 75%. Over the south tier and the tier
+       gap the straps stay 0.288 um wide.
+     - The grids tried at global route, each with its congestion map and
+       per-band M6 use and with zero overflow required (run grid_f900)
+   * - F3
+     - The top was told that feed rows at 58 and 116 um keep the block at
+       20.3 mV on ``VDD`` and 20.6 mV on ``VSS``. At 900 MHz power they give
+       22.8 and 23.2 mV, over 21 mV, so release 2.0 would not drop into a
+       top built for release 1.2.
+     - serious
+     - A target of release 2.0: with those rows, at most 21 mV per rail at
+       900 MHz power, so the grid must take at least 8.1% off the drop on
+       ``VDD`` and 9.4% on ``VSS``. If three grids miss it, the integration
+       notes give the new spacing and the README withdraws the drop-in
+       claim for the feed.
+     - ``make ir-feed-pitch`` with the macros at 900 MHz power on the final
+       layout (run release-2.0)
+   * - F4
+     - Setup that is only positive at 900 MHz does not keep about +150 ps at
+       800 MHz on the same layout. For a path bound by the period the slack
+       at 800 MHz is the slack at 900 MHz plus 134.9 ps, so a layout closed
+       at +10 ps reads +144.9 ps.
+     - serious
+     - Setup at SS at 900 MHz at least +15 ps, and the flow's setup aim is
+       set from it.
+     - Sign-off timing of both configurations on the one layout (run
+       release-2.0); the flow's setup aim and its offset to sign-off
+   * - F5
+     - On release 1.2's grid the sign-off drop at 900 MHz is 18.7 x 9/8 =
+       21.04 mV, 3.005%. That fails the limit, and the plan had called it a
+       drop without margin.
+     - minor
+     - The grid change is required, with 2.7% as the aim.
+     - Sign-off's ir check of ``heulandite_f900`` (run release-2.0)
+   * - F6
+     - The table banks add about 53 um2 of cells, so the fixed outline starts
+       at about 46.4%, and a synthesis at 1.111 ns may upsize further. The
+       start can then leave the utilization check's 46% +/- 0.5 points, and
+       the checks would no longer state the design.
+     - minor
+     - The specification states release 2.0's starting utilization on the
+       fixed outline with its reason, and the checks hold it to 46.4% +/-
+       0.5 points.
+     - ``make check-utilization`` and the floorplan check (``make
+       check-floorplan``) at 46.4%. The synthesis at 1.111 ns gives
+       46.37%.

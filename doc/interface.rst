@@ -9,10 +9,10 @@ including the outcome wherever two requests meet on one resource. The block
 has no register bus, so its software-visible state is the state that packets
 set and that the ports report.
 
-This document specifies release 1.2, which is release 1.1 with ECO 1 (the
-offset table written in flight). Every rule holds for both releases unless
-it names one of them, and the rules of release 1.1 that ECO 1 replaced are
-kept beside the new ones, marked as release 1.1's.
+This document specifies release 2.0. One layout is sold in two speed grades
+that differ only in the frequency of ``core_clk``, and every rule below holds
+at both. Release 1.1 parts take table writes under an older rule, which
+Earlier releases describes.
 
 Ports
 -----
@@ -23,7 +23,7 @@ place at a rising clock edge at which both valid and ready are high.
 =====================  ====  =====  ======  ==============================================
 Port                   Dir   Width  Clock   Function
 =====================  ====  =====  ======  ==============================================
-``core_clk``           in    1              Core clock, 800 MHz (1.25 ns)
+``core_clk``           in    1              Core clock, 800 or 900 MHz by speed grade
 ``hub_clk``            in    1              Hub clock, 1.0 GHz (1.0 ns), asynchronous to
                                             ``core_clk``
 ``core_rst_n``         in    1      async   Core reset, active low
@@ -55,6 +55,23 @@ shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chain 0 holds the
 flops clocked by ``hub_clk`` and chains 1 to 7 those clocked by ``core_clk``.
 The chains are stitched in the layout, so in RTL simulation ``scan_in`` is
 unread and ``scan_out`` is 0.
+
+Speed grades
+~~~~~~~~~~~~
+
+``core_clk`` runs at a quarter of the NAND channels' transfer rate. The hub
+clock and the shift clocks are the same in both grades.
+
+=========  =================  ============  ==========  =========================
+Grade      ``core_clk``       ``hub_clk``   ``shift``   Channel transfer rate
+=========  =================  ============  ==========  =========================
+800 MHz    800 MHz, 1.25 ns   1.0 GHz       100 MHz     3,200 MT/s
+900 MHz    900 MHz, 1.111 ns  1.0 GHz       100 MHz     3,600 MT/s
+=========  =================  ============  ==========  =========================
+
+Every figure in this document that is counted in cycles holds at both
+grades. Where a figure is also given in time, it is given for each grade.
+Note that ``core_clk`` stays slower than ``hub_clk`` in both.
 
 Ingress packets
 ---------------
@@ -188,12 +205,9 @@ check that fails. A packet rejected at its header is consumed through its
        set, the page is the one its die accepts next (Per-die order), and its
        flags equal those of its wordline's LP
      - Dropped, order error
-   * - 6
-     - Table write, release 1.1 only: no page slot is allocated
-     - Dropped, rule error, the old table stays
 
-In release 1.2 there is no step 6. A table write that passes steps 1 and 2
-is accepted whatever the block holds.
+A table write or clear-errors packet that passes steps 1 and 2 is accepted
+whatever the block holds.
 
 A page that passes its header checks is given a slot. If no slot is free, it
 waits at the parser with its first data beat, and the FIFO fills behind it.
@@ -222,11 +236,11 @@ wordline takes. ``V_LP`` is bit 5 of ``k``. For a ``last`` wordline every
 aggressor bits 1, 1, 1 has ``k`` = 47 and takes bit 111 of the header of the
 table write that its wordline takes.
 
-In release 1.2 a table write is accepted whatever the block holds. It is
-never dropped because pages are held, it needs no credit, and it never
-waits for the compensation of the wordlines already held. The only table
-write that is dropped is one whose header lacks ``s_axis_tlast`` (Header
-checks, step 1). A write is taken when the parser accepts its header.
+A table write is accepted whatever the block holds. It is never dropped
+because pages are held, it needs no credit, and it never waits for the
+compensation of the wordlines already held. The only table write that is
+dropped is one whose header lacks ``s_axis_tlast`` (Header checks, step 1).
+A write is taken when the parser accepts its header.
 
 Each wordline that leaves takes the table of the last table write that
 precedes its UP header on the stream, or the all-zero table if no write has
@@ -250,12 +264,6 @@ with ``T1``, 21 with ``T2`` (the write between its MP and UP precedes its UP
 header), and 22 and 23 with ``T4``. ``T3`` is taken by no wordline. The
 compensation page of 21 starts only once the UP of 22 has completed, after
 ``T3`` and ``T4``, and it still uses ``T2``.
-
-In release 1.1 the table is all zero after a core reset, and a table write
-is applied only when the block holds no page, which the hub sees as holding
-all nine credits. A table write that arrives while a page is held is dropped
-with the rule error and the old table stays (Header checks, step 6). Every
-compensation page uses the table of the last write applied before it.
 
 Credits
 -------
@@ -310,20 +318,21 @@ pages carry the cells exactly as they arrived.
 
 While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat and its
 sideband stay unchanged. Only a core reset takes ``m_axis_tvalid`` low
-without a transfer. With ``m_axis_tready`` always high and ``LANES`` = 256, a
-wordline takes 2,048 core cycles and wordlines of one run follow back to
-back. After a run that ends with an aggressor-only wordline, the first
-wordline of the next die starts about one page time late (Heulandite-PCR
-specification, Throughput and channel buffering). At ``LANES`` = 128 the
-compensation page takes 1,024 cycles and ``m_axis_tvalid`` may be low between
-its beats. ``LANES`` is a parameter of the top, set to 256 from the
-synthesis.
+without a transfer. With ``m_axis_tready`` always high and ``LANES`` = 256,
+a wordline takes 2,048 core cycles (2.56 us at 800 MHz, 2.276 us at 900 MHz)
+and wordlines of one run follow back to back. After a run that ends with an
+aggressor-only wordline, the first wordline of the next die starts about one
+page time late (Heulandite-PCR specification, Throughput and channel
+buffering). At ``LANES`` = 128 the compensation page takes 1,024 cycles and
+``m_axis_tvalid`` may be low between its beats. ``LANES`` is a parameter of
+the top, set to 256 from the synthesis.
 
 Error flags
 -----------
 
-Each bit of ``irq_error`` is sticky. It is set at most 80 core cycles after
-the beat that shows the error is accepted on the ingress, provided that fewer
+Each bit of ``irq_error`` is sticky. It is set at most 80 core cycles (100 ns
+at 800 MHz, 88.9 ns at 900 MHz) after the beat that shows the error is
+accepted on the ingress, provided that fewer
 than seven pages are held in the block when the header of that packet is
 accepted. With more held, a page ahead of it can wait at the parser for a
 slot, and the flag follows soon after the parser takes the beat. The beat that
@@ -335,11 +344,13 @@ entries are eight pages of three beats, the most that the credits allow
 behind a held page. The parser takes one FIFO entry a core cycle, and each of
 these pages stops it for one more cycle at the tracker answer and one at the
 slot grant, so they add 16 cycles to the time that the FIFO's depth takes to
-drain. The errors run of the testbench (``+test=errors``) builds this case
-behind a good LP, with a reserved packet kind as the offending beat, at eight
-phases of the hub clock against the core clock. It measures the rule flag
-77 to 79 core cycles after that header is accepted, so the bound holds with
-one cycle to spare.
+drain. That time is counted in core cycles at either grade, since the hub
+side only decides when the beat enters the full FIFO. The errors run of the
+testbench (``+test=errors``) builds this case behind a good LP, with a
+reserved packet kind as the offending beat, at eight phases of the hub clock
+against the core clock. With ``core_clk`` at 1.25 ns it measures the rule
+flag 77 to 79 core cycles after that header is accepted, one cycle inside
+the bound. At 1.111 ns it measures (figure from run release-2.0).
 
 .. list-table::
    :header-rows: 1
@@ -361,17 +372,13 @@ one cycle to spare.
      - Clear-errors bit 65, core reset
    * - 2
      - rule
-     - A page of another die while a die is open, a reserved packet kind,
-       and in release 1.1 a table write while pages are held
+     - A page of another die while a die is open, a reserved packet kind
      - Clear-errors bit 66, core reset
    * - 3
      - deadlock
      - No held wordline can ever leave, every slot is allocated and a page
        waits at the parser for a slot
      - Core reset only
-
-Release 1.2 changes no flag other than bit 2, which no longer has the case
-of a table write while pages are held.
 
 Flags are set and cleared in the order of the packets on the stream. A clear
 clears every error shown by a packet before it and none shown by a packet
@@ -389,15 +396,48 @@ the scoreboard to check its timing.
 Resets
 ------
 
-Each reset input must stay low for at least 16 rising edges of ``core_clk``
-and 16 rising edges of ``hub_clk``, and both clocks must run during a reset.
-Either reset raises ``hub_credit_init`` within 12 hub cycles after its
-input falls, and ``s_axis_tready`` is low while ``hub_credit_init`` is high.
-A beat accepted on the ingress after a reset input has fallen and before
-``hub_credit_init`` rises may be lost. After ``core_rst_n`` falls, beats can
-still be transferred on the egress at the first five ``core_clk`` edges, and
-``m_axis_tvalid`` is low after them. ``hub_credit_init`` falls no later
-than 128 core cycles after the later of the two reset inputs rises.
+Both clocks must run while a reset input is low. Each figure below is
+counted in cycles of the clock that it names, which fixes its time at each
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 15 15
+
+   * - Figure
+     - Cycles
+     - 800 MHz
+     - 900 MHz
+   * - Each reset input low, at least
+     - 16 rising edges of ``core_clk`` and 16 of ``hub_clk``
+     - 20 ns
+     - 17.8 ns
+   * - The same in ``shift``
+     - 16 rising edges of each clock
+     - 160 ns
+     - 160 ns
+   * - ``hub_credit_init`` high after either reset input falls, at most
+     - 12 of ``hub_clk``
+     - 12 ns
+     - 12 ns
+   * - Egress beats can still be transferred after ``core_rst_n`` falls
+     - At the first 5 edges of ``core_clk``
+     - 6.25 ns
+     - 5.56 ns
+   * - Tracker sweep after a core reset, inside the next row
+     - 64 of ``core_clk``
+     - 80 ns
+     - 71.1 ns
+   * - ``hub_credit_init`` low after the later reset input rises, at most
+     - 128 of ``core_clk``
+     - 160 ns
+     - 142.2 ns
+
+A reset input held low for 20 ns with both clocks at speed therefore serves
+both grades. ``s_axis_tready`` is low while ``hub_credit_init`` is high, and a
+beat accepted on the ingress after a reset input has fallen and before
+``hub_credit_init`` rises may be lost. After the first five ``core_clk``
+edges that follow the fall of ``core_rst_n``, ``m_axis_tvalid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -443,16 +483,16 @@ configuration packets included, because that page may have been lost in the
 FIFO. If it did reach the block, the copy equals its die's most recently
 completed page and is discarded silently under check 3, and its credit is
 returned. A table write that the block accepted before the reset is kept,
-and in release 1.2 its resend writes the same contents, so each wordline
-takes the same table whether or not the first copy arrived.
+and its resend writes the same contents, so each wordline takes the same
+table whether or not the first copy arrived.
 
 After a core reset the block holds nothing and every table is all zero. The
 hub then rewrites its newest table before any page, because every held
 wordline was discarded and is sent again. It restarts every die that still
 had wordlines to send at its oldest wordline that did not leave completely,
-with ``first`` on its LP. In release 1.2 a wordline sent again takes the
-table of the last write before its new UP, which can be newer than the one
-that it held before the reset. The channel engines discard the wordline that
+with ``first`` on its LP. A wordline sent again takes the table of the
+last write before its new UP, which can be newer than the one that it held
+before the reset. The channel engines discard the wordline that
 was cut off.
 
 Where requests meet
@@ -473,34 +513,29 @@ Where requests meet
    * - Two pages of one die back to back
      - The second header is checked against the die state that the first
        page left, as if the first had completed long before.
-   * - Table write against a compensation page, release 1.1
-     - They cannot overlap, because a compensation page keeps its slots
-       allocated until its last beat is accepted. A table write parsed in the
-       cycle in which the last held slots are freed may be applied or dropped
-       with the rule error (order free).
-   * - Table write while wordlines are held, release 1.2
+   * - Table write while wordlines are held
      - Accepted with no flag, also in the cycle in which the last held slots
        are freed. Every held wordline keeps its table to the last beat of
        its compensation page, and the write applies only to wordlines whose
        UP header follows it. No compensation page mixes two tables.
-   * - Table write queued straight behind a UP, release 1.2
+   * - Table write queued straight behind a UP
      - With the FIFO full, the write's header is accepted in the core cycle
        after the UP's data beat 511. It applies to later wordlines and never
        to the wordline of that UP.
-   * - Table write between the pages of one wordline, release 1.2
+   * - Table write between the pages of one wordline
      - A write after the LP or MP of a wordline and before its UP header
        applies to that wordline.
-   * - Table writes in bursts, release 1.2
+   * - Table writes in bursts
      - Any number of table writes may follow one another, one beat each,
        whatever the block holds. Each is accepted in one core cycle, and
        none waits or is dropped. Of the writes between two UP headers only
        the last is taken by a wordline, and the earlier ones have no effect
        at the ports.
-   * - UP dropped after a table write, release 1.2
+   * - UP dropped after a table write
      - The dropped UP fixes no table. Its wordline takes the table of the
        last write before the UP that completes, so a write between the
        dropped UP and its resend applies to it.
-   * - Table write in flight at a hub reset, release 1.2
+   * - Table write in flight at a hub reset
      - Order free. The write either was accepted before the reset or is
        lost with the FIFO, and the hub's resend writes the same contents,
        so every wordline takes the same table in both cases.
@@ -544,16 +579,13 @@ Software-visible state
    * - State
      - After core reset
      - Changed by
-   * - Newest table, 64 bits, release 1.2
+   * - Newest table, 64 bits
      - All 0
      - Every accepted table write
-   * - Table of each held wordline that has not left, release 1.2
+   * - Table of each held wordline that has not left
      - None held
      - Fixed to the newest table when its UP completes, dropped when the
        wordline leaves
-   * - Offset table, 64 bits, release 1.1
-     - All 0
-     - Table write with no page held
    * - ``irq_error[3:0]``
      - All 0
      - Errors, clear-errors packets (bits 2:0)
@@ -567,13 +599,30 @@ Software-visible state
      - None, nine credits
      - Pages, leaving wordlines, drops, discards
 
-No table can be read. In release 1.2 neither the table in force at the
-compensation engine nor the two banks that hold the tables of held
-wordlines are visible at any port, and nothing shows in which bank a table
-is held or when it is copied. The hub knows each wordline's table from its
-own stream: the last table write that it sent before that wordline's UP, or
-all zero since the last core reset. A table write that it sent is lost only
+No table can be read. Neither the table in force at the compensation
+engine nor the two banks that hold the tables of held wordlines are visible
+at any port, and nothing shows in which bank a table is held or when it is
+copied. The hub knows each wordline's table from its own stream. It is the
+last table write that the hub sent before that wordline's UP, or all zero
+since the last core reset. A table write that the hub sent is lost only
 when its header lacked ``s_axis_tlast``, which sets the length flag, or when
 a reset took it from the FIFO, which the hub's resend after a hub reset and
-its rewrite after a core reset make good. The
-compensation bits at the egress are the only trace of a table.
+its rewrite after a core reset make good. The compensation bits at the
+egress are the only trace of a table.
+
+Earlier releases
+----------------
+
+Release 1.2 behaves at its ports exactly as release 2.0 at the 800 MHz
+grade. It was not built for 900 MHz.
+
+Firmware that must also drive release 1.1 parts needs one more rule. In
+release 1.1 a table write is applied only while the block holds no page,
+which the hub sees as holding all nine credits. A table write that arrives
+while a page is held is dropped with the rule error (``irq_error[2]``), and
+the old table stays. Every compensation page then uses the table of the last
+write applied before it, and a core reset sets the table to all zero. A
+write parsed in the cycle in which the last held slots are freed may be
+applied or dropped (order free). After every core reset the hub rewrites
+the table before any page. The rest of this document, its rules for table
+writes and tables aside, holds for release 1.1 at 800 MHz.

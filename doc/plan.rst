@@ -13,9 +13,11 @@ The block is one flat level, ``heulandite``, on ASAP7 with the stack cut to
 M7. Signals route on M2 to M7, and the power grid shares M6 and M7 with them.
 The port-level behaviour, fully enough to verify from, is in Heulandite-PCR
 interface. This document explains the design behind it and derives its sizes
-and margins. It describes release 1.2, which is release 1.1 with ECO 1. The
-last section explains that change, and the rules of release 1.1 that it
-replaces are marked as release 1.1's where they stand.
+and margins. It describes release 2.0, one layout closed at a 900 MHz core
+clock and signed off at both speed grades, 800 and 900 MHz. Its RTL holds the
+offset table written in flight, which release 1.2 added to release 1.1's
+layout as an ECO. Release 2.0 and the 900 MHz grade derives what the
+faster grade changes.
 
 Data flow
 ---------
@@ -29,8 +31,8 @@ Ingress FIFO          both   Input register, four ``fakeregfile_64x64`` as 64-bi
                              almost-full
 Credit link           both   Owed-credit count, a Gray count that crosses to
                              ``hub_clk``, return pulses
-Packet parser         core   Header decode, checks, table writes, page beats to
-                             the page buffer
+Packet parser         core   Header decode, checks, table writes and the
+                             newest-bank pointer, page beats to the page buffer
 Dependency tracker    core   Two ``fakeram7_64x28`` indexed by die: the order
                              word (expected wordline and page, ``last``,
                              ``aggressor_only``) in one, and in the other
@@ -38,16 +40,18 @@ Dependency tracker    core   Two ``fakeram7_64x28`` indexed by die: the order
                              flag of its wordline. Writes wait in a one-entry
                              buffer that header reads are forwarded from.
 Release scoreboard    core   Eight slot entries in flops, searched associatively,
-                             and a two-entry victim queue. Allocates, releases,
-                             presents the next victim, returns credits, detects
-                             deadlock.
+                             and a two-entry victim queue with a table tag per
+                             entry. Allocates, releases, presents the next
+                             victim, starts table copies, returns credits,
+                             detects deadlock.
 Page buffer           core   Sixteen ``fakeram7_256x256``, two per slot. Beat
                              ``b`` goes to macro ``b[8]`` at row ``b[7:0]``.
                              Write-data register per tier, row register,
                              2:1 select and slot register per slot.
 Read crossbar         core   Eight slots to six registered 256-bit ports: victim
                              LP, MP, UP and aggressor LP, MP, UP
-Compensation engine   core   ``LANES`` lookups a cycle into the 64-entry table
+Compensation engine   core   Two 64-bit table banks, and ``LANES`` lookups a
+                             cycle into copies of the 64-entry table
 Egress                core   Read sequencer, 13-beat egress buffer whose head
                              is the output register
 ====================  =====  ======================================================
@@ -103,21 +107,23 @@ derate the macros twice as much as the cells.
 Clocks, modes and constraints
 -----------------------------
 
-============  ================  ==============================================
-Name          Frequency         Notes
-============  ================  ==============================================
-``core_clk``  800 MHz, 1.25 ns  Everything but the hub side. A quarter of the
-                                channel transfer rate, so a byte-wide channel
-                                moves 32 bits a cycle.
-``hub_clk``   1.0 GHz, 1.0 ns   Ingress stream, FIFO write side, credit
-                                outputs, asynchronous to ``core_clk``
-``func``      both at speed     ``scan_en`` held at 0
-``shift``     both at 100 MHz   ``scan_en`` held at 1
-============  ================  ==============================================
+============  ===================  ===========================================
+Name          Frequency            Notes
+============  ===================  ===========================================
+``core_clk``  800 MHz, 1.25 ns or  Everything but the hub side. A quarter of
+              900 MHz, 1.111 ns    the channel transfer rate, so a byte-wide
+                                   channel moves 32 bits a cycle.
+``hub_clk``   1.0 GHz, 1.0 ns      Ingress stream, FIFO write side, credit
+                                   outputs, asynchronous to ``core_clk``
+``func``      both at speed        ``scan_en`` held at 0
+``shift``     both at 100 MHz      ``scan_en`` held at 1
+============  ===================  ===========================================
 
-Timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
-with 3% of the period as setup uncertainty, 8 ps for hold and 5% OCV. The
-port budgets are 450 ps on the hub side (stream input, ready and credit
+Each speed grade has its own ``func`` constraints, and they differ only in
+the core period and its setup uncertainty (Release 2.0 and the 900 MHz
+grade). Timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF
+for hold, with 3% of the period as setup uncertainty, 8 ps for hold and 5%
+OCV. The port budgets are 450 ps on the hub side (stream input, ready and credit
 outputs) and 550 ps on the egress and error outputs, with every port driven
 by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. The paths between the clocks
 are the FIFO's Gray pointers, the credit Gray count, the reset, flush and
@@ -216,7 +222,6 @@ fails decides:
 #. For a page, whether it repeats its die's most recently completed page.
 #. For a page, whether another die is open.
 #. For a page, the per-die order and the flags.
-#. For a table write, whether any slot is allocated (release 1.1 only).
 
 A packet rejected at its header is consumed through ``tlast`` without a
 length check, and only the flag of the failing check is set. A good page is
@@ -261,16 +266,18 @@ Offset table
 
 The table has 64 one-bit entries indexed by ``{V_LP, V_MP, V_UP, A_LP, A_MP,
 A_UP}`` (victim bits first, ``V_LP`` the MSB), so the level coding lives in
-the table contents. A ``last`` victim uses all-ones aggressor bits. The table
-is all zero after a core reset. A table write is applied only when no slot
-is allocated, which the hub sees as holding all nine credits. One that
-arrives otherwise is dropped with the rule error. A write that took effect
-while wordlines were resident would split a compensation page or reach
-wordlines that were sent before it, and a second table copy would make a
-write wait between a victim's aggressor pages, which can deadlock. This is
-the rule of release 1.1. Release 1.2 accepts a table write whatever the
-block holds, with the three tables described under ECO 1: the offset table
-written in flight.
+the table contents. A ``last`` victim uses all-ones aggressor bits. Every
+table is all zero after a core reset.
+
+The controller's firmware retunes the table as the NAND's temperature
+drifts, and it must not have to drain the block to do so. A table write is
+therefore accepted whatever the block holds, and each wordline takes the
+table of the last write before its UP header (Heulandite-PCR interface,
+Offset table and compensation). The table cannot simply take effect when it
+is parsed, because that is one or two wordlines ahead of the egress. It
+would split a compensation page or reach wordlines that were sent before it.
+The block therefore keeps each held wordline's table until its compensation
+page is done, in the three tables that Offset table banks describes.
 
 Slots, release and allocation
 -----------------------------
@@ -291,7 +298,7 @@ The scoreboard keeps its state in flops:
    * - Victim queue entry
      - 2, and a head register
      - Die, wordline, wordline plus one, ``last``, and the slots of its LP,
-       MP and UP
+       MP and UP, with a table tag beside it (Offset table banks)
    * - Wordline being received
      - 1
      - Slots of its LP and MP
@@ -344,7 +351,9 @@ was aggressor-only) and can allocate one of them to the page waiting at the
 parser, whose first beat is written on the next cycle. The parser holds that
 first beat in a register while it waits. Because the block grants one credit
 more than it has free slots, such a page is normally waiting, and the freed
-slot does not sit idle for the round trip to the hub (about 12 core cycles).
+slot does not sit idle for the round trip to the hub (about 12 core cycles
+at 800 MHz, and a little more at 900 MHz, whose hub side takes as long in
+ns).
 The freed slots are registered and counted a cycle later, off the release
 path, and their credits reach the credit link in the cycle after that.
 
@@ -449,8 +458,9 @@ Throughput and channel buffering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 2,048-cycle rate is the block's rate with the egress always ready, and
-it holds wordline after wordline within a run. The ingress is limited by the
-parser, which takes one beat a core cycle and pauses twice at each page (the
+it holds wordline after wordline within a run. That is 2.56 us a wordline
+at 800 MHz and 2.276 us at 900 MHz. The ingress is limited by the parser,
+which takes one beat a core cycle and pauses twice at each page (the
 tracker answer and the slot grant), so a wordline's three pages take 1,545
 core cycles there, three quarters of the egress time.
 
@@ -483,6 +493,182 @@ at least four wordlines are therefore assumed. A run that ends with ``last``
 has no such gap. A channel engine with less buffer than a run needs only
 back-pressures the egress, which slows the block and raises no flag.
 
+Offset table banks
+------------------
+
+A wordline's table is fixed when its UP completes, but at full rate its
+compensation page starts about 1,500 cycles later, and later still when it
+waits for its aggressor. The hub may write again meanwhile, so the block
+keeps three tables:
+
+* The engine's copies, one per group of 64 lanes (four at ``LANES`` = 256,
+  two at 128). They are the table in force, hold the table of the wordline
+  at the egress and are read only during compensation pages.
+* Two 64-bit banks, B0 and B1, in the engine. They hold the tables of held
+  wordlines that have not been copied yet and the newest table.
+
+Tags
+~~~~
+
+The parser keeps a pointer to the newest bank and a bit that says whether a
+victim's UP has completed since the newest write. A victim's UP takes the
+pointer as its tag in the cycle in which its data beat 511 is accepted, and
+it sets the bit. A table write goes into the newest bank while the bit is
+clear, since no held wordline has taken that bank's contents yet. Otherwise
+it goes into the other bank, which becomes the newest, and the bit is
+cleared. The other bank is free by then. A bank is free once it has been
+copied for the last held wordline tagged with it, because from then on that
+wordline reads the copies. Aggressor-only wordlines never join the victim
+queue and take no tag.
+
+The tag is taken at beat 511 and not when the victim queue loads its entry
+a cycle later, because a table write queued straight behind the UP is
+accepted in that next cycle. It would find the bit still clear and
+overwrite the newest bank in place, and the UP's wordline would leave with
+the later table (E2 in Heulandite-PCR design review). The tag is a register
+of its own beside each victim queue entry, on that entry's clock gate.
+
+The copy
+~~~~~~~~
+
+The tagged bank is copied into the engine's copies in the cycle after the
+previous wordline's release (``wl_done``), or in the cycle in which a
+wordline becomes the head of the victim queue with no wordline in the
+egress. The copy always takes the bank that the tag names, even when it
+names the bank copied last, because that bank may have been freed and
+written since. For example, a ``first`` and ``last`` wordline takes T0 from
+B0 and is copied, B0 is freed, T1 is written into B0 and the next wordline
+is tagged B0 as well. Skipping its copy would send it out with T0 (E4). The
+copy takes one cycle.
+
+The copy must wait for ``wl_done``. The engine looks a beat up four cycles
+after its read is issued, so the last beats of the previous compensation
+page are still being looked up when the sequencer issues the first read of
+the next wordline. A copy at that issue would give beats 509 to 511 (768
+cells) the next table, and at ``LANES`` = 128 half a beat more (E3). A
+wordline that becomes head with the egress idle has no ``wl_done`` before
+it, which is why the second case exists.
+
+The lookups of a compensation page end four cycles after its last read is
+issued (five at ``LANES`` = 128), and ``wl_done`` comes at least seven
+cycles after that read, so the copy never reaches the previous page. The
+sequencer keeps at most 13 beats in flight, so at most 12 reads of the next
+wordline are issued before the previous one's last beat is accepted, and
+the copy comes at least 1,524 reads ahead of the wordline's first
+compensation read.
+
+Why three tables suffice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight slots hold at most two complete wordlines that still await their
+compensation page. A third UP needs a slot that only the release of the
+oldest of them frees, and that release comes after the last beat of its
+compensation page. The next wordline is copied in the cycle after the
+release, about 510 cycles before the third UP can complete. So when a write
+arrives, at most one held wordline has not been copied, and only its bank
+and the newest bank can be taken. They are either one bank, and the other is
+free, or the bit is clear and the write goes into the newest bank. No write
+waits and none is dropped, so the deadlock of R3, where a write had to wait
+between a victim's aggressor pages, cannot arise.
+
+The worst case is a write right behind each of three UPs in a row (E1). The
+table below works it for one die at full rate with the egress always ready
+and ``LANES`` = 256. Cycle 0 is the cycle in which the first read of
+wordline 11 is issued, so wordline ``w`` issues its reads from
+``2,048 (w - 11)`` on, its compensation page in the last 512 cycles. The
+other times follow from the event table under Slots, release and
+allocation. A compensation read issued in cycle ``t`` is looked up in
+``t+4`` and leaves in ``t+6``, ``wl_done`` comes a cycle later, and the UP
+waiting at the parser is granted a freed slot in that cycle and has its
+beat 511 accepted 511 cycles later. Wordline 9 went out with T0, copied from
+B1 at -4,089, and T1 was written into B0 after the UP of 9.
+
+=================  ======================================  ========  ========  ======
+Cycle              Event                                   B0        B1        Copies
+=================  ======================================  ========  ========  ======
+before -3,579      T1 newest, bit clear                    T1        free      T0
+-3,579             UP of 10 completes, tagged B0           T1 (10)   free      T0
+-3,578             T2 accepted, into the free bank         T1 (10)   T2        T0
+-2,042             ``wl_done`` of 9                        T1 (10)   T2        T0
+-2,041             Copy for 10                             free      T2        T1
+-1,531             UP of 11 completes, tagged B1           free      T2 (11)   T1
+-1,530             T3 accepted                             T3        T2 (11)   T1
+-508 to 3          Compensation of 10 looked up            T3        T2 (11)   T1
+6                  ``wl_done`` of 10                       T3        T2 (11)   T1
+7                  Copy for 11                             T3        free      T2
+517                UP of 12 completes, tagged B0           T3 (12)   free      T2
+518                T4 accepted                             T3 (12)   T4        T2
+1,540 to 2,051     Compensation of 11 looked up            T3 (12)   T4        T2
+2,054              ``wl_done`` of 11                       T3 (12)   T4        T2
+2,055              Copy for 12                             free      T4        T3
+=================  ======================================  ========  ========  ======
+
+Each wordline leaves with the last write before its UP: 10 with T1, 11 with
+T2 and 12 with T3. At cycle 518 the three tables hold T2 for the wordline at
+the egress, T3 for the held wordline 12 and T4 as the newest. The copy for
+11 at cycle 7 comes four cycles after the last lookup of 10 (three at
+``LANES`` = 128, where the upper half of the last beat is looked up a cycle
+later), 1,529 cycles before the first compensation read of 11 and 510
+cycles before the UP of 12 completes. Had a bank stayed taken until its
+wordline's compensation page ended, as first planned, B1 would have been
+held by 11 until cycle 2,054, and T4 would have waited 1,536 cycles with the
+FIFO filling behind it. The copies take no cycle from the egress, so a
+wordline still takes 2,048 cycles (2,560 at ``LANES`` = 128).
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 8 48
+
+   * - Register
+     - Unit
+     - Flops
+     - Clock and reset
+   * - Banks B0 and B1 (``g_bank[0..1].bank_q``)
+     - Engine
+     - 128
+     - A clock gate per bank (``u_bank_gate``), enabled by a write into
+       that bank or a core reset. Cleared by a core reset.
+   * - Newest-bank pointer (``newest_bank``) and UP-since-write bit
+       (``newest_taken``)
+     - Parser
+     - 2
+     - ``core_clk`` ungated. Cleared by a core reset.
+   * - Tag of each victim queue entry (``g_queue[0..1].bank_q``)
+     - Scoreboard
+     - 2
+     - The clock gate of its queue entry. No reset, since it is written
+       with the entry before it is read.
+   * - Copy done for the queue head (``head_copied``)
+     - Scoreboard
+     - 1
+     - ``core_clk`` ungated. Cleared by a core reset.
+
+The banks load from the parser's table register a cycle after the header,
+so a write accepted in cycle ``c`` is in its bank from ``c+2``. The
+scoreboard raises the copy while the head of the queue has not had its copy
+and no wordline is in the egress, which is the cycle after ``wl_done`` or,
+with the egress idle, the cycle in which ``rel_valid`` rises. It sends the
+head's tag with it, and the engine's copies hold the new table from the
+next cycle. The copies' clock gate is enabled by the copy.
+
+No logic decides which bank is free. A write goes into the newest bank
+while the bit is clear and into the other bank once it is set, and by the
+argument above the wordline waiting for its copy, if there is one, always
+holds the bank that the write does not go to. B1 is tagged only after a
+write has gone into it, so its reset cannot be seen at the ports, but it is
+cleared as well, because a core reset clears every table. Aggressor-only
+UPs neither take a tag nor set the bit, and a page that is dropped or
+discarded never completes, so it takes no tag either. The assertions
+``one_bank_waiting`` and ``copy_before_take`` (Verification) hold the
+argument in simulation.
+
+The banks, tags and copy control are 133 flops and two clock gates next to
+the parser, the scoreboard and the engine in the central channel, and every
+one of those flops is scanned.
+
 Error flags
 -----------
 
@@ -495,8 +681,8 @@ Bit  Class     Set by                                          Cleared by
                multi-beat configuration packet                 core reset
 1    order     Page out of its die's order, page code 3,       Clear-errors packet,
                inconsistent flags                              core reset
-2    rule      Die-switch breach, reserved kind, and in        Clear-errors packet,
-               release 1.1 a table write while pages are held  core reset
+2    rule      Die-switch breach, reserved kind                Clear-errors packet,
+                                                               core reset
 3    deadlock  No resident wordline can finish and the page    Core reset only
                at the parser has no slot
 ===  ========  ==============================================  ===================
@@ -565,9 +751,9 @@ no scan flop with one.
      - Both counts restart, then free slots plus one are returned
      - Nine returned after the sweep
      - Nine returned after the sweep
-   * - Tracker, table
+   * - Tracker, tables
      - Kept
-     - Swept to idle in 64 cycles, table zero
+     - Swept to idle in 64 cycles, banks and copies zero
      - As core reset
    * - Error flags
      - Kept
@@ -578,16 +764,18 @@ The hub restarts at a packet boundary once ``hub_credit_init`` falls. After
 a hub reset alone it resends from its last completed page onward,
 configuration packets included, and the duplicate check discards the copy if
 it is not needed. After a core reset the block has forgotten every die, so
-the hub rewrites the table and restarts each unfinished die at its oldest
-wordline that did not leave completely, with ``first``. Resending from the
-last completed page would only give order errors there.
+the hub rewrites its newest table and restarts each unfinished die at its
+oldest wordline that did not leave completely, with ``first``. Resending
+from the last completed page would only give order errors there.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset must be low for at least 16 cycles of ``core_clk`` and 16 cycles
-of ``hub_clk``, 20 ns in ``func`` and 160 ns in ``shift``, and the testbench
-resets at that length. The design needs less.
+of ``hub_clk``. In ``func`` the core clock is the slower one, so that is
+20 ns at 800 MHz and 17.8 ns at 900 MHz, and the 20 ns given to the top
+covers both grades. In ``shift`` it is 160 ns. The testbench resets at 16
+cycles of the slower clock of the grade that it runs. The design needs less.
 
 Each side clears its FIFO pointer and its credit count only once it sees
 the other side in flush, and the core side must see the hub's cleared write
@@ -598,34 +786,43 @@ one cycle less when the first sample is lost to metastability. The chains
 below must finish within it. Each crossing counts as three cycles of the
 receiving clock (phase, a metastable sample and the second flop).
 
-======================================================================  ==========
-Hub reset alone                                                         Hub cycles
-======================================================================  ==========
-``hub_reset`` into the core domain, then the ``core_flush`` register    5
-``core_flush`` back into the hub domain                                 3
-Hub side clears its write pointer                                       1
-Cleared pointer into the core domain (3.75 ns), less the 2.5 ns by      2
-which ``core_flush`` outlasts ``hub_flush``
-First sample of ``hub_rst_n`` lost                                      1
-Total                                                                   12
-======================================================================  ==========
+A time on the other clock is rounded up to whole hub cycles in the first
+table, since the hub side acts only on its own edges.
 
-======================================================================  ===========
-Core reset alone                                                        Core cycles
-======================================================================  ===========
-``core_rst`` into the hub domain, then the ``hub_flush`` register       3.2 (4 hub)
-Hub side clears its write pointer                                       0.8 (1 hub)
-Cleared pointer into the core domain                                    3
-First sample of ``core_rst_n`` lost                                     1
-Total                                                                   8
-======================================================================  ===========
+=============================================================  ============  ============
+Hub reset alone, in hub cycles                                 800 MHz       900 MHz
+=============================================================  ============  ============
+``hub_reset`` into the core domain, then the ``core_flush``    5 (5.0 ns)    5 (4.4 ns)
+register (4 core cycles)
+``core_flush`` back into the hub domain                        3             3
+Hub side clears its write pointer                              1             1
+Cleared pointer into the core domain (3 core cycles), less     2 (1.25 ns)   2 (1.11 ns)
+the 2 core cycles by which ``core_flush`` outlasts
+``hub_flush``
+First sample of ``hub_rst_n`` lost                             1             1
+Total                                                          12            12
+=============================================================  ============  ============
+
+=============================================================  ============  ============
+Core reset alone, in core cycles                               800 MHz       900 MHz
+=============================================================  ============  ============
+``core_rst`` into the hub domain, then the ``hub_flush``       3.2           3.6
+register (4 hub cycles)
+Hub side clears its write pointer (1 hub cycle)                0.8           0.9
+Cleared pointer into the core domain                           3             3
+First sample of ``core_rst_n`` lost                            1             1
+Total                                                          8             8.5
+=============================================================  ============  ============
 
 Meanwhile ``hub_flush`` reaches the core side, which clears its read pointer
 and credit count by the same edge. The 16 cycles of the specification
-therefore leave four cycles of margin on a hub reset and eight on a core
-reset. A reset may be longer, and the two may overlap in any way. The
-tracker sweep and the credit recount run after the reset with
-``hub_credit_init`` held high, so they do not add to the minimum length.
+therefore leave four hub cycles of margin on a hub reset at either grade,
+and on a core reset eight core cycles at 800 MHz and 7.5 at 900 MHz. At
+900 MHz the core-cycle steps of a hub reset take less time, and the
+hub-cycle steps of a core reset count for more core cycles. A reset may be
+longer, and the two may overlap in any way. The tracker sweep and the
+credit recount run after the reset with ``hub_credit_init`` held high, so
+they do not add to the minimum length.
 
 Size and outline
 ----------------
@@ -657,16 +854,19 @@ holds 13 beats (3,757 flops), and the write data is registered once per tier
 of macros (512 flops) instead of once per slot. The synthesis and placement
 runs give:
 
-==========================  ==============  ==========  ==============  ===========
-Run                         Instances       Flops       Cell area       Utilization
-==========================  ==============  ==========  ==============  ===========
-Estimate                    about 50,000    9,600       7,000 um2       46%
-Synthesis (``make synth``)  43,395          11,191      6,888 um2       46.0%
-Placement (``make place``)  56,477 cells    11,191      8,609 um2       57.5%
-==========================  ==============  ==========  ==============  ===========
+=============================================  ============  ======  =========  ===========
+Run                                            Instances     Flops   Cell area  Utilization
+                                                                     (um2)
+=============================================  ============  ======  =========  ===========
+Estimate                                       about 50,000  9,600   7,000      46%
+Synthesis of release 1.0 at 1.25 ns            43,395        11,191  6,888      46.0%
+Placement of release 1.0                       56,477 cells  11,191  8,609      57.5%
+Synthesis of release 2.0 at 1.111 ns           43,625        11,323  6,942      46.37%
+=============================================  ============  ======  =========  ===========
 
 The placed figures include the scan flops, taps and the cells that the
-repair added.
+repair added. Release 2.0 has the 133 flops of the table banks and tags and
+lacks ``slots_empty`` (Offset table banks).
 
 Starting utilization is the synthesized cell area over the core area outside
 the macros, 46%. It is counted this way because the 22 macros take 45,800
@@ -689,12 +889,14 @@ inside the block.
 RTL freeze and fixed outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 146d112, its last change. From there on an RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit message. The outline is fixed at the same point: a die
-of 348.408 x 174.420 um (60,769 um2). The specification's limits hold it as
-a goal on the die area of 60,760 to 60,780 um2, which the sign-off run
-checks.
+The RTL was first frozen at commit 146d112 for release 1.0. From there on an
+RTL change needed a reason from a report, a review finding or a failing
+test, named in its commit message. The outline was fixed at the same point,
+a die of 348.408 x 174.420 um (60,769 um2), and it has not changed since.
+The specification's limits hold it as a goal on the die area of 60,760 to
+60,780 um2 at both grades, which the sign-off run checks. Release 2.0 froze
+its RTL again and starts at 46.4% on the same outline (Release 2.0 and the
+900 MHz grade).
 
 Floorplan
 ---------
@@ -818,7 +1020,9 @@ Power grid and IR drop
 ----------------------
 
 The reduced technology is made at build time by removing M8, M9 and the vias
-and pad layer above M7 from a copy of the kit's files. The grid as built:
+and pad layer above M7 from a copy of the kit's files. The grid of release
+1.2, which release 2.0 strengthens for the 900 MHz load (Release 2.0 and the
+900 MHz grade):
 
 .. list-table::
    :header-rows: 1
@@ -858,9 +1062,9 @@ central channel's narrow M5 pairs, and the edge-fed drop was 90 mV. The
 grid above widens the M6 and M7 straps and the M5 over the macros. Routing
 stayed clean and timing met, and sign-off's drop fell to 2.67%.
 
-The static drop is judged per rail against 3% of 0.70 V, 21 mV. The load is
-174 mW in the macros (16 x 10, 4 x 3 and 2 x 1 mW), 249 mA, and about 20 to
-30 mW in the cells (mainly the clock of about 11,000 flops and the 256-bit
+The static drop is judged per rail against 3% of 0.70 V, 21 mV. At 800 MHz
+the load is 174 mW in the macros (16 x 10, 4 x 3 and 2 x 1 mW), 249 mA, and
+about 20 to 30 mW in the cells (mainly the clock of about 11,000 flops and the 256-bit
 buses), which we take as 30 mW, 43 mA. The cell figure is an estimate until
 the workload's power is measured on the layout. Sheet resistances from the
 kit's RC figures: M5 0.46, M6 0.38 and M7 0.40 ohm/sq.
@@ -932,18 +1136,19 @@ Clocks, gating and scan
 -----------------------
 
 Every macro pin needs 50 ps of hold. The registers that drive the macros
-(address, write-data, ``ce_in``, ``we_in`` and the FIFO's write side) have
-a clock-to-output of at least 28 ps at FF. With 8 ps of uncertainty, the
-macro's clock must arrive at least 30 ps ahead of theirs. The macros'
-clock pins are therefore driven by a separate branch taken off the root
-before the register tree, which arrives 50 to 150 ps ahead of the registers
-that feed the macros, at least 50 ps at FF and at most 150 ps at SS. A
-write path then keeps about 1,000 ps of its 1,250 ps, and a read path gains
-the difference. As placed, the south tier's clock pins lie along the tier
-gap and the north tier's along the north edge, so the macro branch runs east
-and west along both, and the register branches continue from it into the
-pin channels. The FIFO's ``wclk`` pins take the same kind of early branch of
-``hub_clk``, and its ``rclk`` pins one of ``core_clk``.
+(address, write-data, ``ce_in``, ``we_in`` and the FIFO's write side) have a
+clock-to-output of at least 28 ps at FF. With 8 ps of uncertainty, the
+macro's clock must arrive at least 30 ps ahead of theirs. The macros' clock
+pins are therefore driven by a separate branch taken off the root before the
+register tree, which arrives 50 to 150 ps ahead of the registers that feed
+the macros, at least 50 ps at FF and at most 150 ps at SS. A write path then
+keeps about 1,000 ps of its 1,250 ps at 800 MHz and about 900 ps of 1,111 ps
+at 900 MHz, and a read path gains the difference. As placed, the south
+tier's clock pins lie along the tier gap and the north tier's along the
+north edge, so the macro branch runs east and west along both, and the
+register branches continue from it into the pin channels. The FIFO's
+``wclk`` pins take the same kind of early branch of ``hub_clk``, and its
+``rclk`` pins one of ``core_clk``.
 
 As built, the macro clock pins are taken off before the register trees are
 built and then get their own branch. The ``core_clk`` branch starts behind
@@ -969,9 +1174,10 @@ on the crossbar and the hub-side paths. RVT may be used for leakage.
 
 Every flop is scanned. The flops of the netlist are swapped for scan flops
 after the pins are placed, and the chains are stitched after a first global
-placement. There are eight chains: chain 0 holds the 390 ``hub_clk`` flops
-and chains 1 to 7 hold 1,543 ``core_clk`` flops each, so no chain crosses
-between the clocks.
+placement. There are eight chains. Chain 0 holds the 390 ``hub_clk``
+flops, and chains 1 to 7 hold the 10,933 ``core_clk`` flops, 1,561 or 1,562
+each (1,543 each in release 1.1, before the table banks), so no chain
+crosses between the clocks.
 
 The stitch order follows the clock gates. A scan hop is a flop's ``QN``
 wired to the next flop's ``SI``, so its hold margin is the launching flop's
@@ -1051,9 +1257,16 @@ its sideband, and that every flag is set within the interface's bound.
        reopen while the copy is held, and a ``first`` and
        ``aggressor_only`` wordline
    * - ``+test=table``
-     - Table write when empty (applied, checked on the next wordlines), with
-       pages held (dropped, flag set, old table used), between pages, and
-       one-entry tables
+     - Table writes when empty and with pages held (accepted, each wordline
+       checked against the last write before its UP), between pages and in
+       bursts, one-entry tables, and the directed cases of the banks: a
+       write behind every UP at full rate, a write straight behind a UP with
+       the FIFO full, complementary tables on consecutive wordlines, starts
+       with the egress idle, die switches with writes between
+       single-wordline runs, writes beside ``last``, aggressor-only and
+       reopened wordlines, a dropped UP, hub and core resets with both banks
+       in use, and each model counterexample. Each case prints its name as
+       ``table: NAME``.
    * - ``+test=backpressure``
      - Full-rate start from idle, random and bursty egress back-pressure,
        and the hub pausing inside the aggressor's UP page while the victim
@@ -1068,22 +1281,34 @@ its sideband, and that every flag is set within the interface's bound.
 
 The errors run also sends the error-flag bound's worst case (a full FIFO
 ending in eight three-beat pages, then a reserved kind, at eight clock
-phases) and prints ``FIGURE error_flag_cycles``, 79 core cycles against the
-bound of 80. A second bench, ``tb/hl_deadlock_tb.sv`` (``make
+phases) and prints ``FIGURE error_flag_cycles``, 79 core cycles at 1.25 ns
+against the bound of 80. A second bench, ``tb/hl_deadlock_tb.sv`` (``make
 check-deadlock-flag``), forces the scoreboard into the deadlock condition,
 which no legal stream reaches, and checks that ``irq_error[3]`` rises three
 core cycles after it and holds until a core reset.
 
-The sign-off bench run passes all twelve and gives ``wordline_cycles`` 2,048
-and ``lanes`` 256 (runs signoff-3 and release-1.1). Its mutant check catches 28 of 30 mutants
-against 85% needed and 20 of 20 in control logic. The two survivors, the
-credit link's step enable in the first cycle of a core flush and the
-scoreboard's page match of slot 7 in queue entry 0, change state that no
-legal input lets reach an output. The testbench notes give the argument for
-each. An equivalence job for the first (``make
-mutant-proof-credit-step``) proves the mutant's netlist equal to the
+Sign-off runs the bench in each configuration, at 1.25 ns for ``heulandite``
+and at 1.111 ns for ``heulandite_f900``. At 1.25 ns it passed all twelve
+runs with ``wordline_cycles`` 2,048 and ``lanes`` 256 in runs signoff-3,
+release-1.1 and release-1.2, and again on the RTL freeze of release 2.0
+(commit d2ac019) with ``error_flag_cycles`` 79. At 1.111 ns it gives
+``wordline_cycles`` (figure from run release-2.0) and ``error_flag_cycles``
+(figure from run release-2.0). Sign-off's mutant check caught 28 of 30
+mutants against 85% needed and 20 of 20 in control logic in runs release-1.1
+and release-1.2. The two survivors, the credit link's step enable in the
+first cycle of a core flush and the scoreboard's page match of slot 7 in
+queue entry 0, change state that no legal input lets reach an output. The
+testbench notes give the argument for each. An equivalence job for the first
+(``make mutant-proof-credit-step``) proves the mutant's netlist equal to the
 mutated RTL but ends without an answer when comparing it with the RTL, so
 neither survivor is proved unobservable.
+
+Sign-off draws its 30 mutants from the whole RTL, so the table logic gets a
+check of its own. ``make table-mutants`` draws 24 mutants from the RTL lines
+that changed since release 1.1 (commit 6246923), builds each and runs it
+against the bench with the table run first, and fails on any survivor or any
+run that it cannot judge. Its bad input is the bench without its table run,
+which must leave a named survivor (``make table-mutants-fault``).
 
 ``make model`` runs the two Murphi models (not in CI). Their results and
 what each leaves out are in the model directory's notes.
@@ -1097,20 +1322,34 @@ what each leaves out are in the model directory's notes.
    * - Message model
      - Hub, FIFO, parser, slots, victim queue, sequencer and credit link as
        message-driven machines at two dies, three wordlines and eight slots,
-       with one faulty packet and one hub reset. Checks that a slot holds
-       one page and is freed only after its victim and aggressor have left,
-       the data that each read finds, per-die order, that every wordline
-       leaves, the credit sum of nine, that a clean stream raises no flag,
-       and that the deadlock condition never holds.
+       with one faulty packet and one hub reset, table writes, the two
+       banks, the newest-bank pointer, the UP-since-write bit and the tags.
+       Checks that a slot holds one page and is freed only after its victim
+       and aggressor have left, the data that each read finds, per-die
+       order, that every wordline leaves, the credit sum of nine, that a
+       clean stream raises no flag, that the deadlock condition never
+       holds, that no bank is overwritten while a held wordline uses it,
+       that every compensation uses the last write before its UP, and that
+       no write waits.
    * - Message model, weakened rule
      - The die-switch rule of the first plan. Must fail on the deadlock
        invariant (R1).
    * - Pipeline model
      - The parser, both tracker macros with the write buffer, the slots,
        the victim queue, the release registers, the sequencer and the Gray
-       count, one core cycle per rule. Adds that no slot is read while
-       written, that a waiting page never meets a free slot at a cycle
-       boundary, and that the Gray count changes one bit at a time.
+       count, one core cycle per rule, with the tag taken at UP beat 511,
+       the copy after ``wl_done`` or at an idle head, and the lookup four
+       cycles after issue. Adds that no slot is read while written, that a
+       waiting page never meets a free slot at a cycle boundary, that the
+       Gray count changes one bit at a time, and the three table checks
+       cycle by cycle.
+
+The models also carry five switches that weaken the banks in the ways that
+E1 to E4 of Heulandite-PCR design review describe (``WEAK_BANK_FREE``,
+``WEAK_COPY_SKIP``, ``WEAK_TAG_LATE``, ``WEAK_COPY_AT_TAKE`` and
+``WEAK_COPY_EARLY``). In release 1.2 make ran each of them, and each failed
+on the invariant that its case breaks (commit a00d02b). ``make model`` in
+release 2.0 does not run them.
 
 The Python model's directed cases run with ``python3 -m pytest model/``.
 
@@ -1136,329 +1375,329 @@ Assertion                      Module                   Holds
 ``issue_to_port``              ``hl_egress``            A beat issued in cycle ``t`` is on the port in
                                                         ``t+6`` when nothing is queued ahead (R11)
 ``storage_bound``              ``hl_egress``            The egress buffer is never written when full
+``one_bank_waiting``           ``hl_scoreboard``        With both queue entries valid the head has had its
+                                                        copy, so at most one held wordline waits for its
+                                                        bank
+``copy_before_take``           ``hl_scoreboard``        ``rel_take`` only for a head that has had its copy
 =============================  =======================  ==================================================
 
-CI runs the testbench with coverage and mutants through the sign-off
-command, synthesis and its checks, the layout through global placement,
-equivalence of the placed netlist to the RTL, the early sign-off and the
-floorplan check. Our own checks cover what the sign-off command does not
-measure: scan shift through every chain of the stitched netlist
-(``make check-scan``), a four-state reset simulation of the RTL and the
-synthesized netlist (``make check-reset-x``), starting utilization and the
-SLVT share, the grid's share of M6 and M7 tracks
-(``make check-grid-tracks``), the floorplan and scan targets
-(``make check-floorplan``) and the absence of shapes above M7
-(``make check-gds-layers``, which waits for the routed GDS), the drop fed
-only at the M7 strap ends (``make check-ir-edge``), and the hand-off views:
-the LEF abstract and the pin order against the final DEF and the timing
+CI runs the testbench through the sign-off command in both configurations,
+with coverage and mutants in the 800 MHz one, then synthesis and its checks,
+the layout through global placement under the 900 MHz constraints,
+equivalence of the placed netlist to the RTL, the early sign-off of both
+configurations and the floorplan check. Our own checks cover what the
+sign-off command does not measure: scan shift through every chain of the
+stitched netlist (``make check-scan``), a four-state reset simulation of the
+RTL and the synthesized netlist (``make check-reset-x``), starting
+utilization (``make check-utilization``) and the SLVT share, the grid's
+share of M6 and M7 tracks (``make check-grid-tracks``), the floorplan and
+scan targets (``make check-floorplan``), the pin order and pin shapes
+against release 1.2's on the floorplan (``make check-pin-shapes``), the
+absence of shapes above M7 (``make check-gds-layers``, which waits for the
+routed GDS), the drop fed only at the M7 strap ends (``make check-ir-edge``),
+and the hand-off views. The LEF abstract and the pin order are checked
+against the final DEF, the abstract against release 1.2's, and the timing
 model against the routed block (``make check-handoff-lef``,
-``check-handoff-pins`` and ``check-handoff-timing``). Each of these checks
-is seen to fail on a bad input kept in ``tests/cases``. The constraints set
-no slew limit on clock paths, so none is measured.
+``check-handoff-pins``, ``check-handoff-abstract-release`` and
+``check-handoff-timing``). Each of these checks is seen to fail on a bad
+input kept in ``tests/cases``. ``make ir-feed-pitch`` is a report on the
+same analysis as the edge-fed check and gives the widest spacing of feed
+points along the M7 straps that keeps each rail within 21 mV. The
+constraints set no slew limit on clock paths, so none is measured.
 
-ECO 1: the offset table written in flight
------------------------------------------
+Release 2.0 and the 900 MHz grade
+---------------------------------
 
-Release 1.2 is release 1.1 with ECO 1, which lets the hub rewrite the offset
-table while the block holds pages. The controller's firmware retunes the
-table as the NAND's temperature drifts. Under the rule of release 1.1 a
-write was applied only to an empty block, so the hub held back pages until
-it had all nine credits, and every update stopped all eight channels for up
-to two wordline times. In release 1.2 a table write is accepted whatever the
-block holds, and each wordline takes the table of the last write before its
-UP header (Heulandite-PCR interface, Offset table and compensation). No
-port, pin, macro, outline or grid shape changes.
+The controller's next product drives its channels at 3,600 MT/s. The core
+clock stays a quarter of the transfer rate, so ``core_clk`` must run at
+900 MHz, and we close it at 1.111 ns. The hub clock stays at 1.0 GHz,
+because the hub still has to deliver only three quarters of the egress
+rate. The 800 MHz product uses the same block, so release 2.0 is one layout,
+closed at 900 MHz and signed off at both grades, and one die is sold in two
+speed bins. It must drop into the top's floorplan in place of release 1.2,
+with the same outline, pins, pin order and M7 strap positions.
 
-The change is made as a functional ECO on the routed database of release
-1.1. The RTL and scripts of release 1.1 stay as they are, so that make still
-rebuilds that database. The RTL, bench and model changes are patches in
-``eco/eco1/`` that make applies to a copy under ``build/``, and the ECO has
-its own sign-off configuration, ``heulandite_eco1``, with the same limits, a
-``[frozen]`` table and its own targets.
+RTL freeze
+~~~~~~~~~~
 
-Banks and tags
+Commit d2ac019 is the RTL freeze of release 2.0. It applies the RTL, bench
+and model changes of ECO 1 with ``patch -p1``, so the bench is exactly the
+one that release 1.2 was signed off with, and it removes
+``u_scoreboard.slots_empty``, whose only reader was the old table rule.
+From there on an RTL change needs a reason from a report, such as a path
+that placement cannot close at 900 MHz, named in its commit message.
+
+Configurations
 ~~~~~~~~~~~~~~
 
-A wordline's table is fixed when its UP completes, but at full rate its
-compensation page starts about 1,500 cycles later, and later still when it
-waits for its aggressor. The hub may write again meanwhile, so the block
-keeps three tables:
-
-* the engine's copies, one per group of 64 lanes (four at ``LANES`` = 256,
-  two at 128), which stay the table in force, hold the table of the
-  wordline at the egress and are read only during compensation pages;
-* two 64-bit banks, B0 and B1, which hold the tables of held wordlines that
-  have not been copied yet and the newest table.
-
-The parser keeps a pointer to the newest bank and a bit that says whether a
-victim's UP has completed since the newest write. A victim's UP takes the
-pointer as its tag in the cycle in which its data beat 511 is accepted, and
-it sets the bit. A table write goes into the newest bank while the bit is
-clear, since no held wordline has taken that bank's contents yet. Otherwise
-it goes into the other bank, which becomes the newest, and the bit is
-cleared. The other bank is free by then. A bank is free once it has been
-copied for the last held wordline tagged with it, because from then on that
-wordline reads the copies. Aggressor-only wordlines never join the victim
-queue and take no tag.
-
-The tag is taken at beat 511 and not when the victim queue loads its entry
-a cycle later, because a table write queued straight behind the UP is
-accepted in that next cycle. It would find the bit still clear and
-overwrite the newest bank in place, and the UP's wordline would leave with
-the later table (E2 in Heulandite-PCR design review).
-
-The tag is a register of its own beside each victim queue entry, on that
-entry's clock gate. Packing it into the entry would renumber every bit of
-the entry, and the ECO matches registers by name (E10).
-
-The copy
-~~~~~~~~
-
-The tagged bank is copied into the engine's copies in the cycle after the
-previous wordline's release (``wl_done``), or in the cycle in which a
-wordline becomes the head of the victim queue with no wordline in the
-egress. The copy always takes the bank that the tag names, even when it
-names the bank copied last, because that bank may have been freed and
-written since. For example, a ``first`` and ``last`` wordline takes T0 from
-B0 and is copied, B0 is freed, T1 is written into B0 and the next wordline
-is tagged B0 as well. Skipping its copy would send it out with T0 (E4). The
-copy takes one cycle.
-
-The copy must wait for ``wl_done``. The engine looks a beat up four cycles
-after its read is issued, so the last beats of the previous compensation
-page are still being looked up when the sequencer issues the first read of
-the next wordline. A copy at that issue would give beats 509 to 511 (768
-cells) the next table, and at ``LANES`` = 128 half a beat more (E3). A
-wordline that becomes head with the egress idle has no ``wl_done`` before
-it, which is why the second case exists.
-
-The lookups of a compensation page end four cycles after its last read is
-issued (five at ``LANES`` = 128), and ``wl_done`` comes at least seven
-cycles after that read, so the copy never reaches the previous page. The
-sequencer keeps at most 13 beats in flight, so at most 12 reads of the next
-wordline are issued before the previous one's last beat is accepted, and
-the copy comes at least 1,524 reads ahead of the wordline's first
-compensation read.
-
-Why three tables suffice
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Eight slots hold at most two complete wordlines that still await their
-compensation page. A third UP needs a slot that only the release of the
-oldest of them frees, and that release comes after the last beat of its
-compensation page. The next wordline is copied in the cycle after the
-release, about 510 cycles before the third UP can complete. So when a write
-arrives, at most one held wordline has not been copied, and only its bank
-and the newest bank can be taken. They are either one bank, and the other is
-free, or the bit is clear and the write goes into the newest bank. No write
-waits and none is dropped, so the deadlock of R3, where a write had to wait
-between a victim's aggressor pages, cannot arise.
-
-The worst case is a write right behind each of three UPs in a row (E1). The
-table below works it for one die at full rate with the egress always ready
-and ``LANES`` = 256. Cycle 0 is the cycle in which the first read of
-wordline 11 is issued, so wordline ``w`` issues its reads from
-``2,048 (w - 11)`` on, its compensation page in the last 512 cycles. The
-other times follow from the event table under Slots, release and
-allocation. A compensation read issued in cycle ``t`` is looked up in
-``t+4`` and leaves in ``t+6``, ``wl_done`` comes a cycle later, and the UP
-waiting at the parser is granted a freed slot in that cycle and has its
-beat 511 accepted 511 cycles later. Wordline 9 went out with T0, copied from
-B1 at -4,089, and T1 was written into B0 after the UP of 9.
-
-=================  ======================================  ========  ========  ======
-Cycle              Event                                   B0        B1        Copies
-=================  ======================================  ========  ========  ======
-before -3,579      T1 newest, bit clear                    T1        free      T0
--3,579             UP of 10 completes, tagged B0           T1 (10)   free      T0
--3,578             T2 accepted, into the free bank         T1 (10)   T2        T0
--2,042             ``wl_done`` of 9                        T1 (10)   T2        T0
--2,041             Copy for 10                             free      T2        T1
--1,531             UP of 11 completes, tagged B1           free      T2 (11)   T1
--1,530             T3 accepted                             T3        T2 (11)   T1
--508 to 3          Compensation of 10 looked up            T3        T2 (11)   T1
-6                  ``wl_done`` of 10                       T3        T2 (11)   T1
-7                  Copy for 11                             T3        free      T2
-517                UP of 12 completes, tagged B0           T3 (12)   free      T2
-518                T4 accepted                             T3 (12)   T4        T2
-1,540 to 2,051     Compensation of 11 looked up            T3 (12)   T4        T2
-2,054              ``wl_done`` of 11                       T3 (12)   T4        T2
-2,055              Copy for 12                             free      T4        T3
-=================  ======================================  ========  ========  ======
-
-Each wordline leaves with the last write before its UP: 10 with T1, 11 with
-T2 and 12 with T3. At cycle 518 the three tables hold T2 for the wordline at
-the egress, T3 for the held wordline 12 and T4 as the newest. The copy for
-11 at cycle 7 comes four cycles after the last lookup of 10 (three at
-``LANES`` = 128, where the upper half of the last beat is looked up a cycle
-later), 1,529 cycles before the first compensation read of 11 and 510
-cycles before the UP of 12 completes. Had a bank stayed taken until its
-wordline's compensation page ended, as first planned, B1 would have been
-held by 11 until cycle 2,054, and T4 would have waited 1,536 cycles with the
-FIFO filling behind it. The copies take no cycle from the egress, so a
-wordline still takes 2,048 cycles (2,560 at ``LANES`` = 128).
-
-Implementation
-~~~~~~~~~~~~~~
-
-The patch touches the parser, the scoreboard, the engine and the top, and
-it adds no file, no port and no parameter and renames no register.
+Both grades judge the same synthesized netlist, final DEF and GDS. Each
+sign-off configuration includes the common part (``signoff/layout.toml``,
+with those files, the platform, the macros, scan and the crossings), and
+``shift`` reads ``constraints/shift.sdc`` in both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 8 48
+   :widths: 10 32 24 18 16
 
-   * - Register
-     - Unit
-     - Flops
-     - Clock and reset
-   * - Banks B0 and B1 (``g_bank[0..1].bank_q``)
-     - Engine
-     - 128
-     - A new clock gate per bank (``u_bank_gate``), enabled by a write into
-       that bank or a core reset. Cleared by a core reset.
-   * - Newest-bank pointer (``newest_bank``) and UP-since-write bit
-       (``newest_taken``)
-     - Parser
-     - 2
-     - ``core_clk`` ungated. Cleared by a core reset.
-   * - Tag of each victim queue entry (``g_queue[0..1].bank_q``)
-     - Scoreboard
-     - 2
-     - The clock gate of its queue entry. No reset, since it is written
-       with the entry before it is read.
-   * - Copy done for the queue head (``head_copied``)
-     - Scoreboard
-     - 1
-     - ``core_clk`` ungated. Cleared by a core reset.
+   * - Grade
+     - Configuration
+     - Design description
+     - ``func`` constraints
+     - Limits
+   * - 800 MHz
+     - ``signoff/heulandite.toml`` (``heulandite``)
+     - ``design.json``
+     - ``constraints/func.sdc``
+     - ``heulandite.limits.toml``
+   * - 900 MHz
+     - ``signoff/heulandite_f900.toml`` (``heulandite_f900``)
+     - ``designs/heulandite_f900.json``
+     - ``constraints/func_f900.sdc``
+     - ``heulandite_f900.limits.toml``
 
-The banks load from the parser's table register a cycle after the header,
-so a write accepted in cycle ``c`` is in its bank from ``c+2``. The register
-is now loaded on every table write and keeps its readers. The scoreboard
-raises the copy while the head of the queue has not had its copy and no
-wordline is in the egress, which is the cycle after ``wl_done`` or, with
-the egress idle, the cycle in which ``rel_valid`` rises. It sends the
-head's tag with it, and the engine's copies hold the new table from the
-next cycle. The copies' clock gate is now enabled by the copy instead of
-the table write. The rule error loses its table case, and ``slots_empty``
-loses its only reader.
+The 900 MHz design description differs from ``design.json`` only in the
+core clock's period and target (1.111 ns) and in its constraints, so the
+bench runs at 1.111 ns there. ``constraints/func_f900.sdc`` sets the core
+period and its setup uncertainty and then reads ``constraints/func.sdc``, so
+the two grades cannot drift apart in anything else. The 900 MHz limits
+differ in the core clock and the macro power. Synthesis and every layout
+stage read the 900 MHz constraints, so the one layout is closed at the
+faster grade.
 
-No logic decides which bank is free. A write goes into the newest bank
-while the bit is clear and into the other bank once it is set, and by the
-argument above the wordline waiting for its copy, if there is one, always
-holds the bank that the write does not go to. B1 is tagged only after a
-write has gone into it, so its reset cannot be seen at the ports, but it is
-cleared as well, because a core reset clears every table. Aggressor-only
-UPs neither take a tag nor set the bit, and a page that is dropped or
-discarded never completes, so it takes no tag either. Two assertions hold
-the argument:
+Constraints at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~
 
-=====================  ==================  ==============================================
-Assertion              Module              Holds
-=====================  ==================  ==============================================
-``one_bank_waiting``   ``hl_scoreboard``   With both queue entries valid the head has had
-                                           its copy, so at most one held wordline waits
-                                           for its bank
-``copy_before_take``   ``hl_scoreboard``   ``rel_take`` only for a head that has had its
-                                           copy
-=====================  ==================  ==============================================
+=======================================  =====================  =====================
+Constraint                               800 MHz                900 MHz
+=======================================  =====================  =====================
+``core_clk`` period                      1.25 ns                1.111 ns
+``core_clk`` setup uncertainty           37.5 ps                33.4 ps
+``hub_clk`` period, setup uncertainty    1.0 ns, 30 ps          1.0 ns, 30 ps
+Hold uncertainty                         8 ps                   8 ps
+Hub-side port budgets                    450 ps                 450 ps
+Egress and error port budgets            550 ps                 550 ps
+Scan port budgets in ``func``            300 ps hub, 375 ps     300 ps hub, 375 ps
+                                         core                   core
+Bound on the crossings                   1.0 ns                 1.0 ns
+Both clocks in ``shift``                 10 ns                  10 ns
+=======================================  =====================  =====================
 
-The change is 133 flops and two clock gates next to the parser, the
-scoreboard and the engine in the central channel. Every new flop is
-scanned.
+The setup uncertainty is 3% of the period. At 1.111 ns that is 33.3 ps,
+which we round up to 33.4 ps. Hold uncertainty, OCV and the corners do not
+change.
 
-Synthesized with the release's script, the patched RTL gives 43,659 cells
-against release 1.1's 43,395: 11,323 registers against 11,191 (133 new,
-``slots_empty`` gone), 169 clock gates against 167, and 52,039 um2 of
-synthesized area against 51,986 (run eco1-g).
+The port budgets stay in ns, because they stand for the top's wires and the
+registers of the hub and the channel engines, which do not get faster with
+our clock. The egress side therefore loses the whole 139 ps. An egress
+output or ``m_axis_tready`` keeps 561 ps of the period inside the block,
+against 700 ps at 800 MHz. The synthesis at 1.111 ns has its worst path
+there, -95 ps from ``m_axis_tready`` into the egress buffer, read with ideal
+clocks and fan-out wires before any repair. The scan ports keep the budgets
+of the 800 MHz grade, which are more than the 30% of 1.111 ns (333 ps) that
+the limits ask as the least.
 
-``slots_empty`` loses its only reader, and synthesis removes it. The ECO
-sweeps it as well and joins its chain neighbours, so chain 4 keeps 1,542
-of its 1,543 release flops in their order (E7). No dead flop stays in a
-chain.
+The crossings keep their bound of 1.0 ns. A Gray count crossing between the
+clocks must arrive within one step of the clock that steps it, so that its
+bits never disagree by more than one step. The FIFO's write pointer steps on
+``hub_clk``, and 1.0 ns is one hub period. The read pointer and the credit
+count step at most once per core cycle, and 1.0 ns is still less than the
+core period of 1.111 ns. The reset and flush bits are single bits into
+synchronizers and need only a bound.
 
-ECO flow
-~~~~~~~~
+Timing budget
+~~~~~~~~~~~~~
 
-Release 1.1 placed no spare cells, so the ECO cannot rewire spare gates on
-the upper layers alone. The new cells take free sites and are routed on any
-layer from M2 to M7, which makes it an all-layer ECO. The flow keeps
-everything else of the release where it is:
+Release 1.2's worst ``func`` path is +172.3 ps at SS (run release-1.2),
+from a crossbar select register to the crossbar data register. At 1.111 ns
+the same path has 139.0 ps less period and 4.1 ps less uncertainty, so it
+reads about +37 ps before the layout is closed at the new clock. Paths
+through the macros rest on typical-only views (the page macro's data
+218 ps after the edge), so their figures are estimates. The read pipeline
+keeps six cycles from issue to port, with the seventh still reserved for a
+repeater stage, and the scoreboard's one-cycle release and allocation
+stays.
 
-#. The start is release 1.1's final database as make rebuilds it from the
-   frozen RTL and scripts.
-#. The patched RTL is synthesized with the release's settings.
-#. The patched netlist gets the release's scan flops, and the release's
-   chains are laid over it with ``slots_empty`` left out
-   (``flow/eco1_target.tcl``).
-#. The layout tool takes that netlist on by name (``update_netlist``):
-   registers, clock gates, macros and ports pair by name, since the patch
-   renames none, the fan-in cone of every new or changed register comes
-   into the routed database, and gates left without a reader go.
-#. The two bank clock gates are hung off the leaf that clocks the nearest
-   of the engine's table-copy gates, and each gets a copy of the tree under
-   that gate (a ``BUFx24`` root and four ``BUFx4f`` leaves for 64 flops),
-   so that both branches arrive together. The tag flops stay on their queue
-   entries' clock gates, and the pointer flops and ``head_copied`` take the
-   leaf of the nearest release flop on the ungated clock (E11).
-#. The new flops join the seven ``core_clk`` chains in pieces of one clock
-   branch, of at most 19 flops, so that no chain grows past the mean. Each
-   piece goes to the hop that adds the least wire, counting 20 um for each
-   hop between branches that it adds.
-#. The fillers are taken out, and the new cells are placed next to the
-   logic that they talk to with every release cell locked. The changed
-   nets are routed (``flow/eco1_edit.tcl``).
-#. The ECO round repairs setup and slew first, with the delay cells barred,
-   for paths under 135 ps in the flow's own reading (the release reads
-   140.3 ps there and 173.1 ps at sign-off), and then hold at the release's
-   aim of 12 ps with the delay cells freed. The fillers go back and the
-   final DEF, netlist and GDS are written (``flow/eco1_repair.tcl``).
-#. Every hand-off view is written again from the ECO's final layout.
+The setup target at 900 MHz is at least +15 ps at SS after uncertainty and
+OCV. The reason is the 800 MHz grade, which is to keep about +150 ps on the
+same layout, as release 1.2 did. For a path bound by the core period, the
+slack at 800 MHz is the slack at 900 MHz plus 134.9 ps (139.0 ps more
+period, less 4.1 ps more uncertainty), so +15 ps at 900 MHz gives +149.9 ps
+at 800 MHz. A layout closed at +10 ps would read only +144.9 ps there (F4
+in Heulandite-PCR design review). Paths on ``hub_clk`` and the bounded
+crossings have the same slack at both grades.
 
-The ``[frozen]`` table of the ECO's sign-off configuration keeps the ports,
-the pins, the pin order and the outline. Placement and logic cannot be
-frozen, since the sweep removes cells and the ECO round resizes them (E6).
-The ECO's own targets bound the cells added, removed, resized and moved and
-the nets rerouted, and they are set from the patch's size before the first
-run.
-
-The targets were set from the synthesized patch (264 cells more, 133
-flops, two gates, one flop less) before the first sign-off run: at most 400
-cells added (the patch, ten clock buffers and half as much again for
-repair), 60 removed, 60 resized, 100 moved and 1,000 nets rerouted (about
-330 nets change pins in the netlist step, and twice as many again for
-repair and the clock branches).
-
-In run eco1-g the ECO added 254 cells, removed 9, resized 2 and moved 8.
-It rerouted 1,196 nets, over the target: about 120 release nets change
-pins and 250 are new, and the rest are release nets whose wires the
-detailed router moves aside for the new cells. The target stays open
-(``runs/eco1_1.rst``).
-
-After the stitch the chains hold 390 flops (chain 0), 1,561 (chain 4) and
-1,562 (the other six). The new flops came in eleven pieces, each adding at
-most two hops between clock branches.
-
-After the ECO round sign-off reads +172.3 ps of setup at SS and +13.1 ps
-of hold at FF in both modes (run eco1-g), against +173.1 and +14.2 ps on
+The flow repairs setup against the 900 MHz constraints with a margin in its
+own reading. On release 1.1 the flow read the worst path 32.8 ps lower than
+sign-off (140.3 against 173.1 ps). If that offset held, a flow closed at
++10 ps in its own reading would give sign-off about +43 ps. The offset is
+measured again at the new period, and at 1.111 ns it is
+(figure from run release-2.0). Hold does not depend on the period, so the
+hold target (at least +10 ps at FF in both modes, with at most 1,500 hold
+and delay cells against release 1.1's 1,162) and the flow's hold aims
+(14 ps at global route, 12 ps in the ECO round) stand as derived for
 release 1.1.
 
-The whole sign-off run of ``heulandite_eco1`` on that layout (run eco1-g)
-passed 28 checks and failed two: the goal on nets rerouted, and the record,
-whose figures are written at the release run.
+Clock crossings, FIFO and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Verification of the ECO
+The core stays slower than the hub (1.111 against 1.0 ns). The credit Gray
+count steps at most once per core cycle, and the hub side samples it every
+hub cycle and returns at most one credit per hub cycle, so it still keeps up
+with the count. Credits freed together still leave one a hub cycle.
+
+The FIFO was sized for the 800 MHz drain, and at 900 MHz it drains faster
+than that. The hub sends a wordline's three pages (1,539 beats) in 1,539 ns.
+The parser takes them in 1,545 core cycles, 1,931 ns at 800 MHz and 1,716 ns
+at 900 MHz, and the egress sends the wordline in 2,048 cycles, 2,560 ns and
+2,276 ns. The hub is still the faster side, so the FIFO still fills while
+the parser pauses or waits for a slot, and ``s_axis_tready`` still does the
+back-pressure. Its registered almost-full covers the beats that the hub
+sends before it sees the FIFO full, which depend on the hub side alone, and
+a read pointer that arrives late only makes the FIFO look fuller than it
+is. A faster drain therefore needs no change to the FIFO. The ingress still
+takes three quarters of the egress time, as at 800 MHz.
+
+The minimum reset length of 16 cycles of each clock is 17.8 ns of
+``core_clk`` at 900 MHz, so the 20 ns given to the top covers both grades,
+and the chains that a reset must clear still fit inside it (Minimum reset
+length).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+A macro's power follows its data rate, and the data rate follows the core
+clock, so the analysis at 900 MHz takes each macro at 9/8 of the figures
+given for 800 MHz. The cells' power rises by the same factor on the
+workload.
+
+=================================  ====================  ====================
+Load                               800 MHz               900 MHz
+=================================  ====================  ====================
+``fakeram7_256x256``, each         10 mW                 11.25 mW
+``fakeregfile_64x64``, each        3 mW                  3.375 mW
+``fakeram7_64x28``, each           1 mW                  1.125 mW
+All 22 macros                      174 mW, 249 mA        195.75 mW, 280 mA
+Cells, estimate                    30 mW, 43 mA          33.75 mW, 48 mA
+=================================  ====================  ====================
+
+On one grid the drop scales with the load. On the grid of releases 1.1 and
+1.2 the figures become:
+
+=============================================  ===================  =====================  ==========
+Drop                                           800 MHz, measured    900 MHz, scaled        Limit
+=============================================  ===================  =====================  ==========
+Sign-off, fed along the M7 straps, ``VDD`` at  18.7 mV, 2.67%       21.04 mV, 3.005%       21 mV, aim
+the FIFO's register files                      (run release-1.2)                           18.9 mV
+Fed at rows 58 and 116 um from the south       20.3 mV              22.8 mV                21 mV
+edge, ``VDD``                                  (run release-1.1)
+The same, ``VSS``                              20.6 mV              23.2 mV                21 mV
+Fed only at the strap ends, ``VDD`` and        53.0 and 54.4 mV     about 60 and 61 mV     21 mV,
+``VSS``                                        (run release-1.2)                           listed as
+                                                                                           failing
+=============================================  ===================  =====================  ==========
+
+The sign-off drop at 900 MHz would be 3.005%, just over the limit, so the
+grid must be strengthened, and we aim at 2.7% (18.9 mV) or less on each
+rail. That takes at least 10.2% off the drop at the FIFO's register files.
+The top was told that two rows of feed points at 58 and 116 um keep the
+block within 21 mV at 800 MHz power, and with them the strengthened grid
+must take at least 8.1% off the drop on ``VDD`` and 9.4% on ``VSS``. That is
+a target of release 2.0, measured by ``make ir-feed-pitch`` with the macros
+at 900 MHz power. If three well-founded grids miss it, the integration notes
+give the top the new feed spacing, and the README says that the feed rows
+are not a drop-in. The drop fed only at the strap ends stays listed as
+failing, with its new figure.
+
+The grid is strengthened where the current flows and where routing has
+room. In the central channel the M5 pairs, through which the FIFO's register
+files reach M6 and M7, can be widened or added. Every new or wider strap
+there stops short of the north port band, so that the pin placement finds
+the same free M5 tracks and the ports keep their shapes (F1). The M6 straps
+can be widened over the north half, where the FIFO's worst pin is and the
+read and write bands use 56 to 75% of their M6 capacity. Over the south tier
+and the tier gap they stay at 0.288 um. The south read and write bands
+already use 102% and 100% of the router's M6 capacity, and straps at the 20%
+budget would take them to about 110% and 108%, and the tier gap from 94% to
+102% (F2). The M7 straps keep their positions and
+widths, so the abstract's M7 and the top's grid still meet. The grids tried
+at global route, with their congestion maps and per-band M6 use, are
+compared in run grid_f900. On the final layout the sign-off drop at 900 MHz
+is (figure from run release-2.0), the drop with the feed rows is
+(figure from run release-2.0), and the grid takes
+(figure from run release-2.0) of the M6 tracks and
+(figure from run release-2.0) of the M7 tracks.
+
+Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked bench still runs unchanged on release 1.1. The bench of release
-1.2 is the locked bench with a patch that changes the one expectation that
-the ECO changes (a table write while pages are held) and adds directed
-tests of the new rule. They run inside ``+test=table``, because the bench
-already has the twelve runs that sign-off allows. Both Murphi models take
-table writes ahead of the RTL patch. The message model adds the banks and
-tags, and the pipeline model, cycle by cycle, the tag taken at beat 511, the
-copy stage and the engine's four-cycle lookup. They check that no bank is
-overwritten while a held wordline still needs it, that every compensation
-beat uses the table of the last write before its wordline's UP, and that no
-write waits. Sign-off's equivalence compares the ECO's final
-netlist with the patched RTL synthesized.
+The outline stays as fixed at the first RTL freeze, 348.408 x 174.420 um,
+because the block must drop into the top in place of release 1.2. Its core
+area outside the 45,799.9 um2 of macros is 14,969.4 um2. The synthesis at
+1.111 ns gives 6,942.0 um2 of cells, so release 2.0 starts at 46.37%
+instead of 46.0%. Almost all of the difference is the table banks. The same
+RTL synthesized at 1.25 ns took 52,039 um2 in all (run eco1-g), and at
+1.111 ns it takes 52,040 um2, so the faster clock cost almost no area in
+synthesis. The floorplan check and the utilization check therefore hold the
+starting utilization to 46.4% +/- 0.5 points, in place of the 46% set at
+the first RTL freeze, since a 46% start would need a larger outline and
+break the drop-in.
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Target
+     - Value
+     - Checked by
+   * - Sign-off
+     - SIGNOFF PASS for ``heulandite`` and ``heulandite_f900`` on the one
+       layout, both modes, every corner
+     - ``make signoff``
+   * - Setup at SS
+     - At least +15 ps at 900 MHz after uncertainty and OCV, which gives
+       about +150 ps at 800 MHz
+     - Sign-off of both configurations
+   * - Hold at FF
+     - At least +10 ps in both modes, at most 1,500 hold and delay cells
+     - Sign-off, ``make hold-census``
+   * - Throughput
+     - 2,048 core cycles a wordline at ``LANES`` = 256
+     - Bench's workload run in both configurations
+   * - Static drop, fed along the straps
+     - At most 3% at each grade's macro power, aim 2.7% at 900 MHz
+     - Sign-off's ir check
+   * - Static drop, feed rows at 58 and 116 um
+     - At most 21 mV per rail at 900 MHz power
+     - ``make ir-feed-pitch``
+   * - Grid
+     - At most 20% of M6 and 25% of M7 tracks
+     - ``make check-grid-tracks``
+   * - Pins
+     - Order and shapes equal to release 1.2's, checked on the floorplan
+       before routing
+     - ``make check-pin-shapes``
+   * - LEF abstract
+     - Equal to release 1.2's, or each difference explained to the top
+     - ``make check-handoff-abstract-release``
+   * - Starting utilization
+     - 46.4% +/- 0.5 points on the fixed outline
+     - ``make check-utilization``, ``make check-floorplan``
+   * - Hand-off views
+     - One timing model per corner for both grades, since the block's arcs
+       do not depend on the period, and SDC views per grade, mode and
+       corner
+     - ``make handoff`` and its checks
+
+Earlier releases
+----------------
+
+Releases 1.0 to 1.2 were built for 800 MHz alone. Release 1.2 added the
+offset table written in flight as a functional ECO on release 1.1's routed
+database (ECO 1). Its RTL, bench and model changes were patches applied to
+copies, the changed cones were carried into the routed database and
+repaired in an ECO round, and it had a sign-off configuration of its own
+with a frozen table. Commit a00d02b holds those scripts and patches, and
+each earlier release still builds from its own commit.
