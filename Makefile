@@ -239,6 +239,7 @@ signoff: signoff-run
 	$(MAKE) check-reset-x || echo check-reset-x >> $(SIGNOFF_FAILED)
 	$(MAKE) check-gds-layers || echo check-gds-layers >> $(SIGNOFF_FAILED)
 	$(MAKE) check-ir-edge IR_DEF=$(FINAL_DEF) || echo check-ir-edge >> $(SIGNOFF_FAILED)
+	$(MAKE) ir-feed-pitch IR_DEF=$(FINAL_DEF) || echo ir-feed-pitch >> $(SIGNOFF_FAILED)
 	for check in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 

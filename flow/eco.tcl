@@ -21,12 +21,19 @@ foreach corner {SS FF} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout/reports/9_eco_routed.limits.txt
 
 # Each round repairs on extracted wires, routes the changed nets again and
-# extracts; a round that loses is taken back.
+# extracts; a round that loses is taken back. Slew, capacitance and setup
+# go first with the delay cells barred, because repair_design otherwise
+# takes an HB1xp67 as a slew buffer on the long detoured nets beside the
+# south pin channels. Hold follows with them freed, and a last pass mends
+# the limits that the hold cells break.
+set repair_settings [list -extract_args [list -ext_model_file $rules] \
+    -route_args [list -output_drc $layout/reports/9_eco.drc.rpt]]
+repair_routed_timing -rounds 3 -more_rounds -setup_margin 10 -skip_hold {*}$repair_settings
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed_timing -rounds 3 -setup_margin 10 -hold_margin $::env(HOLD_AIM_ECO) \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -output_drc $layout/reports/9_eco.drc.rpt]
+repair_routed_timing -rounds 3 -more_rounds -setup_margin 10 -hold_margin $::env(HOLD_AIM_ECO) -skip_design \
+    {*}$repair_settings
 set_dont_use {HB*xp67_ASAP7_75t_*}
+repair_routed_timing -rounds 2 -more_rounds -setup_margin 10 -skip_hold {*}$repair_settings
 
 # fill, supplies and a last check of the wiring
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

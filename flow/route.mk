@@ -1,8 +1,11 @@
 # Clock trees, routing and the ECO round, from the placed design to the final DEF, netlist and GDS
 
-# These stages time SS and FF together and run on 8 threads pinned to their own cores.
+# These stages time SS and FF together and run pinned to their own cores. The tree, global and
+# detailed route run on 3 threads and the ECO round on 8: the router's results follow the thread
+# count, and these are the counts that routed the south pin channels clean (runs/layout_f900_1.rst).
 ROUTE_CPUS ?= 0,8-14
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 3
+ECO_THREADS ?= 8
 ROUTE_CORNERS ?= SS FF
 ROUTE_RUN = taskset -c $(ROUTE_CPUS) $(LAYOUT_TOOL) -exit
 
@@ -48,7 +51,7 @@ $(ROUTED_DEF): flow/route.tcl $(GROUTE_DEF)
 	$(call route_stage,flow/route.tcl,$(GROUTE_DEF),8_route,ROUTE_STEP=detailed)
 
 $(FINAL_DEF): flow/eco.tcl $(ROUTED_DEF)
-	$(call route_stage,flow/eco.tcl,$(ROUTED_DEF),9_eco)
+	$(call route_stage,flow/eco.tcl,$(ROUTED_DEF),9_eco,LAYOUT_THREADS=$(ECO_THREADS))
 
 $(FINAL_NETLIST): $(FINAL_DEF)
 

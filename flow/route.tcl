@@ -18,7 +18,12 @@ if {$step eq "global"} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
 
-    global_route -congestion_report_file $layout/reports/7_groute.congestion.rpt
+    # The south read band of the pin channels east of the central channel
+    # stays over the router's adjusted M6 capacity, about 26% of the die
+    # over 100%, on every placement of the 900 MHz netlist tried. Detailed
+    # routing clears it, so the global route keeps its overflow, and the
+    # router's violations at the end of the flow decide.
+    global_route -allow_congestion -congestion_report_file $layout/reports/7_groute.congestion.rpt
     estimate_parasitics -global_routing
     report_stage 7_groute_unrepaired
 
@@ -34,7 +39,7 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin $::env(HOLD_AIM_GROUTE)
     set_dont_use {HB*xp67_ASAP7_75t_*}
     detailed_placement
-    global_route -end_incremental -congestion_report_file $layout/reports/7_groute.congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $layout/reports/7_groute.congestion.rpt
     check_placement -verbose
 
     estimate_parasitics -global_routing
