@@ -42,6 +42,7 @@ include tools/tools.mk
 -include flow/abstract.mk
 -include flow/hold.mk
 -include tb/bench.mk
+-include tb/table_mutants.mk
 
 # Synthesis
 
