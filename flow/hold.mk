@@ -45,3 +45,6 @@ hold-census-fault:
 	  $(HOLD_CENSUS_DIR)/fault/census.log
 
 .PHONY: hold-census hold-census-fault
+
+# Run by make signoff after the sign-off command, which writes the FF parasitics
+SIGNOFF_MORE_CHECKS += hold-census hold-census-fault
