@@ -216,10 +216,9 @@ anything does.
        rate" (a write behind each of eight UPs, every compensation page
        checked, and the LP behind each write done within 513 + 64 + 16
        core cycles of the write) and "model case 1" in both forms; message
-       model (``make model``); ``make table-mutants``. In release 1.2 the
-       message model's weakened design that frees a bank only when its page
-       has left failed on "no write waits" (``make
-       model-eco1-messages-bank-late``, commit a00d02b)
+       model (``make model``); ``make table-mutants``. The message model's
+       weakened design that frees a bank only when its page has left fails
+       on "no write waits" (``make model-messages-bank-late``)
    * - E2
      - A write queued straight behind a UP became that UP's table. The
        queue loaded the UP's entry and tag a cycle after beat 511, while the
@@ -232,10 +231,9 @@ anything does.
      - Directed tests in ``test=table``: "write straight behind a UP, FIFO
        full" (also with a write before the UP) and "model case 3" in its
        three forms; pipeline model (``make model``); ``make
-       table-mutants``. In release 1.2 the pipeline model's weakened design
-       that sets the bit with the queue entry, a cycle late, failed on "no
-       table is overwritten" (``make model-eco1-pipeline-tag-late``, commit
-       a00d02b)
+       table-mutants``. The pipeline model's weakened design that sets the bit
+       with the queue entry, a cycle late, fails on "no table is
+       overwritten" (``make model-pipeline-tag-late``)
    * - E3
      - A copy made when the sequencer saw the previous compensation page end
        reached that page's last beats, which are looked up four cycles after
@@ -250,11 +248,11 @@ anything does.
        with the egress idle", "lone wordline with the egress idle", "model
        case 4" and "model case 5" with ``m_axis_tready`` low around the
        last beats; pipeline model (``make model``); ``make table-mutants``.
-       In release 1.2 the pipeline model's two weakened designs that copy in
-       the cycle after the take or when the previous page ends failed on
-       "every compensation beat uses the table of the last write before its
-       UP" (``make model-eco1-pipeline-copy-at-take`` and
-       ``model-eco1-pipeline-copy-early``, commit a00d02b)
+       The pipeline model's two weakened designs that copy in the cycle
+       after the take or when the previous page ends fail on "every
+       compensation beat uses the table of the last write before its UP"
+       (``make model-pipeline-copy-at-take`` and
+       ``model-pipeline-copy-early``)
    * - E4
      - Skipping the copy when the tag names the bank copied last sent a
        wordline out with a stale table once that bank had been freed and
@@ -265,17 +263,17 @@ anything does.
      - Directed tests in ``test=table``: "die switch with writes between
        single-wordline runs", "single-wordline runs, each from an idle
        egress", "writes one wordline apart" and "model case 2" in both
-       forms; message model (``make model``); ``make table-mutants``. In
-       release 1.2 the message model's weakened design that skips the copy
-       failed (``make model-eco1-messages-copy-skip``, commit a00d02b)
+       forms; message model (``make model``); ``make table-mutants``. The
+       message model's weakened design that skips the copy fails (``make
+       model-messages-copy-skip``)
    * - E5
      - The message model has no timing, so E2 and E3 cannot show in it.
      - minor
      - The pipeline model gains the writes, the banks, the tags and the copy
        stage as well.
      - ``make model`` (the pipeline model with the writes, banks, tags and
-       copy stage). Its weakened designs ran in release 1.2 (``make
-       model-eco1-*``, commit a00d02b) and are not run in release 2.0
+       copy stage). Its three weakened designs each fail on their
+       invariant (``make model-pipeline-*``)
    * - E6
      - The ``[frozen]`` table cannot keep placement or logic, because
        release 1.1's database is filled, the sweep removes cells and the ECO

@@ -1347,9 +1347,8 @@ what each leaves out are in the model directory's notes.
 The models also carry five switches that weaken the banks in the ways that
 E1 to E4 of Heulandite-PCR design review describe (``WEAK_BANK_FREE``,
 ``WEAK_COPY_SKIP``, ``WEAK_TAG_LATE``, ``WEAK_COPY_AT_TAKE`` and
-``WEAK_COPY_EARLY``). In release 1.2 make ran each of them, and each failed
-on the invariant that its case breaks (commit a00d02b). ``make model`` in
-release 2.0 does not run them.
+``WEAK_COPY_EARLY``). ``make model`` builds a copy of the model with each
+switch set and requires it to fail on the invariant that its case breaks.
 
 The Python model's directed cases run with ``python3 -m pytest model/``.
 

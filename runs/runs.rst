@@ -31,6 +31,13 @@ eco1-e       ECO, sign-off  +172            0          +11.5 153 edges    0     
 eco1-h       ECO, route     n/a             n/a        n/a   151 edges    382   n/a       eco1_1.rst
 eco1-g       ECO, sign-off  +172            0          +13.1 151 edges    0     9,009     eco1_1.rst
 release-1.2  sign-off       +172            0          +13.1 n/a          0     9,009     release_1_2.rst
+grid-base    global route   -89 / +189      -864       n/a   2,755 edges  n/a   8,877     grid_f900.rst
+grid-g1      global route   -327 / +241     -2,200     n/a   2,227 edges  n/a   8,863     grid_f900.rst
+f900-a       CTS route      +59 / +217      0          -21.1 GRT-0116     n/a   8,906     layout_f900_1.rst
+r1           ECO, route     +47 / +217      0          +15.1 26% of die   55    9,076     layout_f900_1.rst
+e8           route          -86 / +212      -466       +11.2 26% of die   0     9,115     layout_f900_1.rst
+e8c          ECO, route     +31 / +212      0          +13.5 26% of die   0     9,126     layout_f900_1.rst
+mut-1        table mutants  n/a             n/a        n/a   n/a          n/a   n/a       table_mutants_1.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
