@@ -30,10 +30,13 @@ set repair_settings [list -extract_args [list -ext_model_file $rules] \
     -route_args [list -output_drc $layout/reports/9_eco.drc.rpt]]
 
 # Clock leaves that the placement stretched across the south pin channels
-# (a slot 3 leaf spans 52 um and reached 66.5 ps at TT in run e8c) get a
-# buffer at the far sinks, before the repairs below time the clocks. The
-# tree repair that evens out whole trees was tried and undid itself.
-set leaf_slew_aim 50.0
+# (a slot 3 leaf spans 52 um and reached 74.0 ps at SS and 66.5 ps at TT in
+# run e8c, against 60 ps at TT) get a buffer at the far sinks, before the
+# repairs below time the clocks. TT reads 0.9 of SS there, so only leaves
+# over 64 ps at SS are split: splitting all fifteen over 50 ps moved the
+# skew by up to 70 ps and left 187 routing violations (run e8e). The tree
+# repair that evens out whole trees was tried first and undid itself.
+set leaf_slew_aim 64.0
 set split_leaves 0
 foreach net [get_nets -hierarchical clknet_leaf*] {
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
