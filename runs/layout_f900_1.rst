@@ -90,4 +90,42 @@ Slack is the flow's own reading at SS on extracted wires. e8's six failing ends 
 slot register (``u_page_buffer.g_slot[3].g_group[0].data_q[1]``), whose net runs through a
 BUFx2 that drives 53 fF at 441 ps of slew. That is left to the ECO round's repair.
 
-Not checked here: sign-off on r1 or e8, and whether the placement holds at other thread counts.
+The ECO round and sign-off's view
+---------------------------------
+
+On e8's routed block the ECO round as it stood (one repair of setup, hold and limits with the
+delay cells freed) ended at +23.0 ps setup and 0 violations, but sign-off's partial run
+(``--only parasitics,slack,clocks,electrical,routing,placement`` at 900 MHz) failed 113 slew
+pins at SS, the worst 0.84 ns. The long nets beside the south pin channels are routed 4 to 5
+times their Manhattan length round the crowding (a 50 um hop took 190 um of wire), and
+repair_design had taken HB1xp67 delay cells as slew buffers on some. The round now runs limits
+and setup first with the delay cells barred, hold with them freed, and the limits again (run
+e8c): 0 limit violations in the flow, 0 router violations, hold cells 1,488 down to 1,019.
+
+Sign-off's partial run on e8c at 900 MHz passed placement, routing, parasitics, slack and
+electrical, with setup +70.6 ps and hold +12.0 ps, and failed clocks:
+
+.. code-block:: text
+
+   fail slew/func/TT: 66.512 ps (at most 60), u_page_buffer.g_slot[3].g_group[2].data_q[11]$_DFF_P_/CLK;
+   2 of 11323 pins over
+
+That leaf (``clknet_leaf_2__015839_``, a BUFx12f with seven sinks) spans 52 um, because the
+placement put some of slot 3's registers in the south tier beside slot 6's pin channel. It reads
+74.0 ps at SS in the flow. Three repairs on the routed block were tried:
+
+===========================================  ==========================================================
+Repair                                       Result
+===========================================  ==========================================================
+the tool's tree repair at 50 ps              undid its core_clk round (setup -130 ps, hold -10.9 ps)
+buffer at the far sinks of 15 leaves > 50 ps skew moved by up to 70 ps, 187 router violations (e8e)
+the same for the 5 leaves > 64 ps            hold -67.9 ps after the edit, 213 violations (rel20-a)
+===========================================  ==========================================================
+
+Upsizing the leaf's driver to BUFx24 was only timed, not routed: 67.2 ps at SS, about 60.5 ps at
+TT. The release goes on from e8c's ECO round, and the slew of those two pins stands in
+``signoff/pending``.
+
+Not checked here: whether the placement holds at other thread counts (the flow pins them), and
+a clock tree built at the clock tree stage with a bound on the leaves' span, which would move
+the whole placement again.

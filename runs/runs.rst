@@ -38,6 +38,8 @@ r1           ECO, route     +47 / +217      0          +15.1 26% of die   55    
 e8           route          -86 / +212      -466       +11.2 26% of die   0     9,115     layout_f900_1.rst
 e8c          ECO, route     +31 / +212      0          +13.5 26% of die   0     9,126     layout_f900_1.rst
 mut-1        table mutants  n/a             n/a        n/a   n/a          n/a   n/a       table_mutants_1.rst
+e8e          ECO, route     n/a             n/a        -69   26% of die   187   n/a       layout_f900_1.rst
+rel20-a      ECO, route     -86             -505       -68   26% of die   213   n/a       layout_f900_1.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
