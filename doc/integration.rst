@@ -18,9 +18,10 @@ behaviour is in Heulandite-PCR interface. Release 1.2 behaves at its ports
 as release 2.0 does at 800 MHz, so firmware written for release 1.2 needs no
 change at either grade.
 
-The result of sign-off at both grades on the final layout is
-(figure from run release-2.0). One of our own checks, the drop of a grid fed
-only at the strap ends, fails at global route as in every earlier release
+Sign-off on the final layout gives SIGNOFF OPEN at both grades (run release-2.0): every check
+passes but the clock slew of two register pins of one leaf, 66.5 ps against 60 ps at TT,
+which stands open, so release 2.0 is not signed off. One of our own checks, the drop of a grid fed
+only at the strap ends, fails as in every earlier release
 (see Power feed).
 
 Hand-off views
@@ -137,7 +138,8 @@ the cells is new, because the layout is new.
 
 Differences of the LEF abstract from release 1.2's:
 
-* (differences from run release-2.0)
+* none: the abstract written from release 2.0's layout equals release 1.2's in its size, every
+  pin shape and every obstruction (``make check-handoff-abstract-release``, run release-2.0)
 
 The grid change of release 2.0 lies inside the block, under the abstract's
 obstructions on M1 to M6 (see Power feed). The budgets of the SDC views
@@ -167,7 +169,7 @@ both edges. The global and detailed router then join every top pin to its
 block pin on M2 to M7. On the views of run release-1.1, which release 1.2
 kept, all 577 nets routed (86,880 um of wire) with no router violation, and
 all 218 top straps joined a block strap of their own net. On the views of
-release 2.0 the session gives (figure from run release-2.0).
+release 2.0 the session gives (not measured on release 2.0's layout).
 
 Timing model
 ~~~~~~~~~~~~
@@ -182,11 +184,11 @@ clocks.
 
 Our sign-off holds ``scan_en`` constant in each mode, so its timing is the
 top's to close. With ``scan_en`` free, the flat block gives its paths
-(figure from run release-2.0) of hold at FF against the 0 ps minimum input
-delay of the constraints, and (figure from run release-2.0) at SS. On
+(not measured on release 2.0's layout) of hold at FF against the 0 ps minimum input
+delay of the constraints, and (not measured on release 2.0's layout) at SS. On
 earlier layouts its setup in ``func`` missed the core clock by far. The top
 must therefore change ``scan_en`` only with the clocks stopped, or hold it
-at least (figure from run release-2.0) past the block's mean register clock
+at least (not measured on release 2.0's layout) past the block's mean register clock
 arrival (the budgets' reference), and time it under its own test
 constraints.
 
@@ -238,9 +240,9 @@ final layout of release 2.0:
 Corner   Largest difference, any mode      Mean difference
          and grade
 =======  ================================  ================================
-SS       (figure from run release-2.0)     (figure from run release-2.0)
-TT       (figure from run release-2.0)     (figure from run release-2.0)
-FF       (figure from run release-2.0)     (figure from run release-2.0)
+SS       not measured                      not measured
+TT       not measured                      not measured
+FF       not measured                      not measured
 =======  ================================  ================================
 
 On the layout of run release-1.2, with the 800 MHz grade alone, the largest
@@ -252,8 +254,8 @@ The reset inputs are not compared. They are bounded by ``set_max_delay
 bound that no Liberty arc can hold, so the model gives them an ordinary setup
 arc against the clock period, and their hold is cut on both sides. The top
 must not read those two arcs as the bound. Flat, the bound is met with
-(figure from run release-2.0) to spare on ``core_rst_n`` and
-(figure from run release-2.0) on ``hub_rst_n`` at SS, and the synchronizers
+(not measured on release 2.0's layout) to spare on ``core_rst_n`` and
+(not measured on release 2.0's layout) on ``hub_rst_n`` at SS, and the synchronizers
 take a reset edge at any time.
 
 SDC views
@@ -270,7 +272,7 @@ second macro have no setup check under either SDC, and they and the first
 synchronizer stages, whose hold the constraints cut, have no hold check. On
 the layout of run release-1.1 every endpoint agreed to 0.00 ps in both modes
 at SS, TT and FF. On the final layout of release 2.0 the check gives
-(figure from run release-2.0).
+(not measured on release 2.0's layout).
 
 Ports
 -----
@@ -386,40 +388,44 @@ their own.
      - Macros
    * - SS
      - ``core_clk``
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
+     - 343.5 / 365.1 / 399.5
+     - not measured
+     - 255.8 to 281.3
    * - SS
      - ``hub_clk``
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
+     - 216.6 / 222.9 / 227.4
+     - not measured
+     - 111.5 to 112.1
    * - TT
      - ``core_clk``
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
+     - not measured
+     - not measured
+     - not measured
    * - TT
      - ``hub_clk``
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
+     - not measured
+     - not measured
+     - not measured
    * - FF
      - ``core_clk``
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
+     - 203.5 / 216.1 / 239.8
+     - not measured
+     - 148.9 to 170.2
    * - FF
      - ``hub_clk``
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
+     - 129.5 / 132.0 / 133.6
+     - not measured
+     - 60.9 to 61.4
+
+The figures are the flow's clock report of the final layout (run release-2.0), midway between
+early and late; the report times SS and FF only, and the reference registers that sign-off
+picks were not read out for this release.
 
 The registers are the flops on each clock. Two inputs also end at an element
 clocked earlier than any register, which we take to be a clock-gate enable.
 At SS the worst setup path of ``s_axis_tvalid`` sees its clock at
-(figure from run release-2.0) and that of ``m_axis_tready`` at
-(figure from run release-2.0). The model holds all of this in its arcs, so a
+(not measured on release 2.0's layout) and that of ``m_axis_tready`` at
+(not measured on release 2.0's layout). The model holds all of this in its arcs, so a
 top that times the block by its model needs these figures only to balance
 its own clock. For example, a hub register that gets its clock as long after
 the block's ``hub_clk`` port as the SS mean in the table is aligned with the
@@ -513,7 +519,8 @@ It copies the technology LEF, the KLayout technology and layer files, the RC
 settings and the track definitions, and drops only whole layers, the vias
 and via rules that touch them and the lines that name them.
 ``make check-gds-layers`` finds no shape above M7 in the routed GDS. On the
-final layout of release 2.0 it reads (figure from run release-2.0).
+final layout of release 2.0 it reads 1,116,991 shapes on 40 layers, none above M7
+(run release-2.0).
 
 Power feed
 ----------
@@ -545,13 +552,13 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
      - ``VSS``
      - Run
    * - Along the full length of every strap (sign-off)
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
+     - 8.41 mV (1.20%)
+     - 10.4 mV (1.49%)
      - release-2.0
    * - At the strap ends and rows at 58 and 116 um from the south edge
        (``make ir-feed-pitch``), final layout
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
+     - 17.2 mV
+     - 18.2 mV
      - release-2.0
    * - The same, at global route
      - 19.5 mV
@@ -559,8 +566,8 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
      - grid-g1
    * - Only at the north and south strap ends (``make check-ir-edge``),
        final layout
-     - (figure from run release-2.0)
-     - (figure from run release-2.0)
+     - 58.7 mV
+     - 63.2 mV
      - release-2.0
    * - The same, at global route
      - 53.5 mV
@@ -569,8 +576,8 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
 
 The global-route figures are our own analysis at TT with the timer's default
 activity and wires estimated from placement. Sign-off at 800 MHz judges the
-same layout at 800 MHz power and gives (figure from run release-2.0) on
-``VDD`` and (figure from run release-2.0) on ``VSS``.
+same layout at 800 MHz power and gives 7.51 mV (1.07%) on
+``VDD`` and 9.33 mV (1.33%) on ``VSS``.
 
 Sign-off feeds every strap along its whole length, and then the block meets
 its limit. A chip whose stack ends at M7 can only join the straps where they
@@ -584,7 +591,7 @@ remain the drop-in feed. A top built to release 1.2's notes already feeds
 the block there and needs no change for release 2.0. At global route every
 feed spacing up to 68 um on ``VDD`` and 65 um on ``VSS`` keeps the block
 within 21 mV at 900 MHz power (run grid-g1). On the final layout the largest
-such spacing is (figure from run release-2.0). A top that feeds the straps
+such spacing is 65 um on both rails (run release-2.0). A top that feeds the straps
 farther apart must budget the larger drop. The block's 3% is counted from
 its feed points, and the chip's own drop up to them adds to it.
 
@@ -595,6 +602,6 @@ The kit's SRAM and register file views are typical only, and the same view
 stands at SS, TT and FF, with twice the cells' derate. Every figure that
 rests on them is an estimate: the slack of paths into and out of the
 macros, in the flat timing and in the timing model, the block's power on the
-workload at TT ((figure from run release-2.0) at 800 MHz and
-(figure from run release-2.0) at 900 MHz) and every drop above. The macros
+workload at TT (253.7 mW at 800 MHz and
+283.6 mW at 900 MHz, run release-2.0) and every drop above. The macros
 have no layout in the kit, so the GDS holds them as empty cells.

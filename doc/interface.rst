@@ -350,7 +350,8 @@ testbench (``+test=errors``) builds this case behind a good LP, with a
 reserved packet kind as the offending beat, at eight phases of the hub clock
 against the core clock. With ``core_clk`` at 1.25 ns it measures the rule
 flag 77 to 79 core cycles after that header is accepted, one cycle inside
-the bound. At 1.111 ns it measures (figure from run release-2.0).
+the bound. At 1.111 ns it measures 79 core cycles
+at its worst (run release-2.0).
 
 .. list-table::
    :header-rows: 1

@@ -1292,8 +1292,8 @@ and at 1.111 ns for ``heulandite_f900``. At 1.25 ns it passed all twelve
 runs with ``wordline_cycles`` 2,048 and ``lanes`` 256 in runs signoff-3,
 release-1.1 and release-1.2, and again on the RTL freeze of release 2.0
 (commit d2ac019) with ``error_flag_cycles`` 79. At 1.111 ns it gives
-``wordline_cycles`` (figure from run release-2.0) and ``error_flag_cycles``
-(figure from run release-2.0). Sign-off's mutant check caught 28 of 30
+``wordline_cycles`` 2,048 and ``error_flag_cycles``
+79 (run release-2.0). Sign-off's mutant check caught 28 of 30
 mutants against 85% needed and 20 of 20 in control logic in runs release-1.1
 and release-1.2. The two survivors, the credit link's step enable in the
 first cycle of a core flush and the scoreboard's page match of slot 7 in
@@ -1530,7 +1530,7 @@ own reading. On release 1.1 the flow read the worst path 32.8 ps lower than
 sign-off (140.3 against 173.1 ps). If that offset held, a flow closed at
 +10 ps in its own reading would give sign-off about +43 ps. The offset is
 measured again at the new period, and at 1.111 ns it is
-(figure from run release-2.0). Hold does not depend on the period, so the
++39.7 ps (the ECO round's own reading +30.9 ps, sign-off +70.6 ps, run release-2.0). Hold does not depend on the period, so the
 hold target (at least +10 ps at FF in both modes, with at most 1,500 hold
 and delay cells against release 1.1's 1,162) and the flow's hold aims
 (14 ps at global route, 12 ps in the ECO round) stand as derived for
@@ -1621,10 +1621,10 @@ budget would take them to about 110% and 108%, and the tier gap from 94% to
 widths, so the abstract's M7 and the top's grid still meet. The grids tried
 at global route, with their congestion maps and per-band M6 use, are
 compared in run grid_f900. On the final layout the sign-off drop at 900 MHz
-is (figure from run release-2.0), the drop with the feed rows is
-(figure from run release-2.0), and the grid takes
-(figure from run release-2.0) of the M6 tracks and
-(figure from run release-2.0) of the M7 tracks.
+is 1.20% on VDD and 1.49% on VSS, the drop with the feed rows is
+17.2 and 18.2 mV, and the grid takes
+14.4% of the M6 tracks and
+22.0% of the M7 tracks (run release-2.0).
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
