@@ -23,8 +23,7 @@ Run                                          Verdict
 
 The one item open at both grades is the clock slew of two register pins of one leaf, 66.5 ps
 at TT against 60 ps, which stands in ``signoff/pending`` after three repairs that failed
-(``runs/layout_f900_1.rst``). Because a run with ``--release`` allows nothing open, the release
-runs of both configurations would fail on it; they were not run, for lack of time.
+(``runs/layout_f900_1.rst``). A run with ``--release`` allows nothing open, so the release runs fail on it (below).
 
 Lines from the reports::
 
@@ -95,10 +94,27 @@ short branch. At SS the lead is 68.7 ps at the least.
 Not run or not finished
 -----------------------
 
-At the time of writing ``make signoff`` was still running the hand-off views and their checks;
-the model against flat timing at both grades, the SDC views against the constraints, the
-abstract in a top-level session and the deadlock-flag bench had not finished on this layout,
-so no figure of theirs is claimed here. They passed on release 1.2's layout with the same
-scripts (model within 3.1, 2.2 and 2.1 ps at SS, TT and FF at both grades). ``signoff run
-... --release`` was not run. The bench ran at 1.111 ns in the 900 MHz configuration only
-through sign-off's bench and gatesim checks; the table mutants ran at 1.25 ns.
+The hand-off views were written from the final layout (``make handoff``), and the timing
+model was compared with flat timing at both grades and in shift (``make check-handoff-timing``,
+beside ``make signoff`` on the same build). Every port is within 4.1 ps at SS, TT and FF
+(``scan_out[0]`` the worst) but one, ``scan_in[7]``, which misses the 8 ps allowed:
+
+.. code-block:: text
+
+   HANDOFF-TIMING FAIL: func SS scan_in[7] hold (core_clk): flat slack 73.5 ps, model 82.8 ps, off by -9.4 ps
+   HANDOFF-TIMING FAIL: func SS scan_in[7] setup (core_clk): flat slack 594.1 ps, model 582.2 ps, off by +11.9 ps
+   HANDOFF-TIMING FAIL: func_f900 SS scan_in[7] setup (core_clk): flat slack 459.2 ps, model 447.3 ps, off by +11.9 ps
+   HANDOFF-TIMING FAIL: func TT scan_in[7] setup (core_clk): flat slack 662.7 ps, model 653.9 ps, off by +8.8 ps
+
+Its pin stays where release 1.2 put it, at x = 308.6 um, while chain 7 now begins in the central
+channel, so the port buffer sits 115 um from the pin on a 142 um wire, which the model, written
+without the driving cell, prices differently from flat timing. It stands in ``signoff/pending``
+(``handoff_timing``); moving the chain's start or the buffer would change the layout. The check
+of the SDC views, the abstract in a top-level session and the deadlock-flag bench had not
+finished in ``make signoff`` when this was written, so no figure of theirs is claimed; they
+passed on release 1.2's layout with the same scripts. The bench ran at 1.111 ns only through
+sign-off's bench and gatesim checks in the 900 MHz configuration; the table mutants ran at
+1.25 ns.
+
+``signoff run ... --release`` ran on the same build for the 900 MHz configuration and then the
+800 MHz one, each in a folder of its own; their verdicts follow when they end.

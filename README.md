@@ -44,8 +44,7 @@ What is signed off: nothing in full. Both configurations give SIGNOFF OPEN with 
 passing, in both modes and at SS, TT and FF: the one open item is the clock slew of two register
 clock pins of one leaf, 66.5 ps against 60 ps at TT, which three repairs on the routed block
 did not fix (`runs/layout_f900_1.rst`), so it stands in `signoff/pending` and release 2.0 is
-**not signed off**. `signoff run ... --release`, which allows nothing open, would fail on it
-and was not run. The project's edge-fed IR check also still fails, as in every release: fed
+**not signed off**. `signoff run ... --release`, which allows nothing open, fails on it. The project's edge-fed IR check also still fails, as in every release: fed
 only at the north and south ends of its M7 straps the block drops 58.7 mV on VDD and 63.2 mV on
 VSS at 900 MHz power against 21 mV. The drop-in feed holds: with the feed rows at 58 and 116 um
 that the integration notes give the top, the block drops 17.2 and 18.2 mV, within 21 mV.
@@ -53,8 +52,8 @@ that the integration notes give the top, the block drops 17.2 and 18.2 mV, withi
 The layout is on the edge of what the south read band can route: every placement of the 900 MHz
 netlist tried leaves about a quarter of the die over the global router's capacity, and the
 detailed router cleared it only on the placement that the release grid gave (run e8); the flow
-pins its thread counts so that make rebuilds that layout exactly. Other open points, each in
-its record: mutants 8 and 28 of sign-off's draw still survive (`tb/README.rst`); the SRAM
+pins its thread counts so that make rebuilds that layout exactly. The hand-off model of one scan input, `scan_in[7]`, is 11.9 ps off flat timing against 8 ps
+(`signoff/pending`). Other open points, each in its record: mutants 8 and 28 of sign-off's draw still survive (`tb/README.rst`); the SRAM
 macros have typical-only timing views, so paths through them, the power and the drops are
 estimates; `scan_en` is held constant in each mode by sign-off.
 
@@ -91,7 +90,7 @@ figure comes first.
 | Equivalence | netlist equal to RTL | proved, synthesized and final netlists (sign-off's equiv and rtl) |
 | Error-flag bound | 80 core cycles | 79 at its worst at both grades |
 | Models | `make model` within five minutes | 4 min 52 s serially, every weakened design failing on its invariant |
-| Hand-off views | LEF, timing model per corner for both grades, SDC per grade, mode and corner | written by `make handoff`; their checks against the release 2.0 layout had not finished when this was written (`runs/release_2_0.rst`) |
+| Hand-off views | LEF, timing model per corner for both grades, SDC per grade, mode and corner | written by `make handoff`; the model is within 4.1 ps of flat timing at SS, TT and FF at both grades for every port but `scan_in[7]`, 11.9 ps off at SS against 8 ps: **open** (`runs/release_2_0.rst`) |
 
 ## Building and testing
 
