@@ -117,4 +117,6 @@ sign-off's bench and gatesim checks in the 900 MHz configuration; the table muta
 1.25 ns.
 
 ``signoff run ... --release`` ran on the same build for the 900 MHz configuration and then the
-800 MHz one, each in a folder of its own; their verdicts follow when they end.
+800 MHz one, each in a folder of its own. The 900 MHz run gave SIGNOFF FAIL with 28 checks
+passed, record among them, and clocks failed on the same two pins, which ``--release`` does not
+let stand open. The 800 MHz run had not ended when this was written.
