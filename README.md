@@ -107,8 +107,8 @@ It runs sign-off's lock, design, bench, coverage and mutants checks on the 800 M
 configuration and lock, design and bench on the 900 MHz one, synthesis at 1.111 ns with its own
 checks, the layout through placement at the 900 MHz constraints, the pins against release 1.2's,
 equivalence of the placed netlist, sign-off's early checks of both grades on the placed DEF,
-and the project's floorplan, scan, reset, grid and fault checks. It passed on a clean clone of
-commit 4be3b35 in 23 minutes, on cores shared with the release run.
+and the project's floorplan, scan, reset, grid and fault checks. It passed on clean clones of
+commit 4be3b35 (23 minutes) and 4506ed4 (22 minutes), on cores shared with the release runs.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off at both grades, then the
 project's own checks: SLVT share, floorplan, scan shift, grid tracks, four-state reset, GDS
