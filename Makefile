@@ -41,6 +41,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/abstract.mk
 -include flow/hold.mk
+-include flow/congestion.mk
 -include tb/bench.mk
 -include tb/table_mutants.mk
 
@@ -198,8 +199,9 @@ check-gds-layers-fault: $(LAYOUT_PLATFORM)/$(TECH_LEF)
 	grep "^GDS-LAYERS FAIL: .* on M8 drawing (80/0), above the top metal" $(CHECKS_DIR)/gds_layers_fault/with_m8.log
 	grep "^GDS-LAYERS FAIL: .* on 123/0, a layer the reduced stack does not map" $(CHECKS_DIR)/gds_layers_fault/unmapped.log
 
-check-own-faults: check-scan-fault check-reset-x-fault check-grid-tracks-fault check-gds-layers-fault
-	@echo "scan, reset, grid and layer checks each failed their bad input"
+check-own-faults: check-scan-fault check-reset-x-fault check-grid-tracks-fault check-gds-layers-fault check-groute-fault \
+	check-m6-budget-fault
+	@echo "scan, reset, grid, layer and routability checks each failed their bad input"
 
 # Sign-off
 

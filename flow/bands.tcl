@@ -77,23 +77,45 @@ foreach net [$block getNets] {
 }
 
 # guides, one crossing per net and gcell row
+set guide_file $layout/6_groute.guide
+if {[info exists ::env(LAYOUT_GUIDE)]} {
+    set guide_file $::env(LAYOUT_GUIDE)
+}
+if {![file exists $guide_file] || [file size $guide_file] == 0} {
+    error "guide file $guide_file is missing or empty"
+}
 set crossings {}
 set seen {}
 set net ""
-set channel [open $layout/6_groute.guide r]
+set inside 0
+set line_number 0
+set channel [open $guide_file r]
 while {[gets $channel line] >= 0} {
-    if {[llength $line] == 1 && $line ni {( )}} {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "("} {
+        set inside 1
+        continue
+    }
+    if {$line eq ")"} {
+        set inside 0
+        continue
+    }
+    if {!$inside && [regexp {^\S+$} $line]} {
         set net $line
         continue
     }
-    if {[llength $line] != 5 || [lindex $line 4] ne "M6"} continue
-    lassign $line x0 y0 x1 y1
+    if {!$inside || ![regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+) (\S+)$} $line -> x0 y0 x1 y1 layer]} {
+        close $channel
+        error "$guide_file line $line_number not understood: $line"
+    }
+    if {$layer ne "M6"} continue
     foreach {edge x} $edges {
         set edge_dbu [expr {$x * $dbu}]
         set key "$net $edge $y0"
         if {$x0 < $edge_dbu && $x1 > $edge_dbu && ![dict exists $seen $key]} {
             dict set seen $key 1
-            lappend crossings [list $edge [expr {($y0 + $y1) / 2.0 / $dbu}]]
+            lappend crossings [list $edge [expr {($y0 + $y1) / 2.0 / $dbu}] $net]
         }
     }
 }
@@ -102,8 +124,13 @@ if {![llength $crossings]} {
     error "no M6 guide crosses the central channel's edges"
 }
 
+# Each crossing is listed with its band, for the count by unit. Crossings in
+# the rows above and below the macros fall in no band and are listed as such.
 set report [open $layout/reports/6_groute.m6_bands.txt w]
+set listing [open $layout/reports/6_groute.m6_crossings.tsv w]
 puts $report [format "%-14s %8s %8s %7s %7s %7s %7s %7s" band y0_um y1_um tracks free west east worst]
+puts $listing "edge\tband\ty_um\tnet"
+set placed {}
 foreach band $bands {
     lassign $band name y0 y1
     set tracks 0
@@ -115,18 +142,34 @@ foreach band $bands {
             if {![dict exists $taken $track]} { incr free }
         }
     }
+    if {$free == 0} {
+        close $report
+        close $listing
+        error "band $name ($y0 to $y1 um) has no free M6 track"
+    }
     set use {}
     foreach {edge x} $edges {
         set count 0
         foreach crossing $crossings {
-            lassign $crossing side y
-            if {$side eq $edge && $y >= $y0 && $y < $y1} { incr count }
+            lassign $crossing side y net
+            if {$side eq $edge && $y >= $y0 && $y < $y1} {
+                incr count
+                dict set placed $crossing 1
+                puts $listing [format "%s\t%s\t%.3f\t%s" $edge $name $y $net]
+            }
         }
         dict set use $edge $count
     }
     set worst [expr {max([dict get $use west], [dict get $use east])}]
     puts $report [format "%-14s %8.2f %8.2f %7d %7d %7d %7d %6.0f%%" $name $y0 $y1 $tracks $free \
-        [dict get $use west] [dict get $use east] [expr {100.0 * $worst / max($free, 1)}]]
+        [dict get $use west] [dict get $use east] [expr {100.0 * $worst / $free}]]
 }
+foreach crossing $crossings {
+    if {![dict exists $placed $crossing]} {
+        lassign $crossing edge y net
+        puts $listing [format "%s\t%s\t%.3f\t%s" $edge outside $y $net]
+    }
+}
+close $listing
 close $report
 puts [exec cat $layout/reports/6_groute.m6_bands.txt]

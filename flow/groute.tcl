@@ -4,7 +4,7 @@ source $::env(LAYOUT_FLOW)/setup.tcl
 source $::env(LAYOUT_FLOW)/route_settings.tcl
 
 file mkdir $layout/reports
-global_route -allow_congestion -congestion_report_file $layout/reports/6_groute.congestion.rpt
+global_route -allow_congestion -congestion_report_file $layout/reports/6_groute_unrepaired.congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_groute_unrepaired
 

@@ -115,3 +115,41 @@ check-floorplan-fault: $(PLACED_DEF)
 
 .PHONY: place layout-platform check-stack check-stack-fault layout-floorplan layout-grid layout-pins \
 	layout-scan layout-place layout-groute layout-pictures check-floorplan check-floorplan-fault
+
+# Routability of the placement-stage global route: the router must pass without overflow let
+# through and leave at most GROUTE_MAX_EDGES gcell edges over their adjusted capacity, each with
+# a free track.
+GROUTE_MAX_EDGES ?= 50
+
+check-groute-place: $(LAYOUT_DIR)/6_groute.def
+	$(PYTHON) scripts/check_groute.py --log $(LAYOUT_DIR)/logs/6_groute.log \
+	  --congestion $(LAYOUT_DIR)/reports/6_groute.congestion.rpt --max-edges $(GROUTE_MAX_EDGES) --name placement
+
+# The check must fail on a log with overflow let through and a report with too many edges and
+# a line it cannot read.
+check-groute-fault:
+	mkdir -p $(LAYOUT_DIR)/logs
+	if $(PYTHON) scripts/check_groute.py --log tests/cases/groute_overflow.log \
+	  --congestion tests/cases/groute_congested.rpt --max-edges 2 --name fault \
+	  > $(LAYOUT_DIR)/logs/check_groute_fault.log 2>&1; then echo "routability check passed a bad input"; exit 1; fi
+	for reason in "overflow let through" "more wires than free tracks" "3 gcell edges over adjusted capacity" \
+	  "1 lines not understood"; do grep -q "$$reason" $(LAYOUT_DIR)/logs/check_groute_fault.log \
+	  || { echo "routability check missed: $$reason"; exit 1; }; done
+	@echo "routability check failed the bad input on every rule"
+
+.PHONY: check-groute-place check-groute-fault
+
+# M6 crossings of the central channel's edges per pin band, within each band's adjusted capacity
+check-m6-budget: $(LAYOUT_DIR)/6_groute.def
+	$(PYTHON) scripts/check_m6_budget.py $(LAYOUT_DIR)/reports/6_groute.m6_bands.txt
+
+# The check must fail on release 2.0's band table, whose south read band is over.
+check-m6-budget-fault:
+	mkdir -p $(LAYOUT_DIR)/logs
+	if $(PYTHON) scripts/check_m6_budget.py tests/cases/m6_bands_over.txt > $(LAYOUT_DIR)/logs/m6_budget_fault.log 2>&1; then \
+	  echo "M6 budget check passed a band over its capacity"; exit 1; fi
+	grep -q "M6-BUDGET FAIL: south read band, west edge: 460 crossings" $(LAYOUT_DIR)/logs/m6_budget_fault.log
+
+.PHONY: check-m6-budget check-m6-budget-fault
+
+SIGNOFF_MORE_CHECKS += check-groute-place check-groute-fault check-m6-budget check-m6-budget-fault

@@ -82,3 +82,13 @@ final-picture: $(FINAL_DEF)
 	$(call layout_picture,$(FINAL_DEF),,$(LAYOUT_DIR)/final.png)
 
 .PHONY: final-picture
+
+# Routability of the global routes after the tree and before detailed routing
+check-groute-route: $(GROUTE_DEF)
+	$(PYTHON) scripts/check_groute.py --log $(LAYOUT_DIR)/logs/7_groute.log \
+	  --congestion $(LAYOUT_DIR)/reports/7_groute_tree.congestion.rpt $(LAYOUT_DIR)/reports/7_groute.congestion.rpt \
+	  --max-edges $(GROUTE_MAX_EDGES) --name "after the tree and before detailed routing"
+
+.PHONY: check-groute-route
+
+SIGNOFF_MORE_CHECKS += check-groute-route

@@ -23,7 +23,7 @@ if {$step eq "global"} {
     # over 100%, on every placement of the 900 MHz netlist tried. Detailed
     # routing clears it, so the global route keeps its overflow, and the
     # router's violations at the end of the flow decide.
-    global_route -allow_congestion -congestion_report_file $layout/reports/7_groute.congestion.rpt
+    global_route -allow_congestion -congestion_report_file $layout/reports/7_groute_tree.congestion.rpt
     estimate_parasitics -global_routing
     report_stage 7_groute_unrepaired
 
