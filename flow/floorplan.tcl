@@ -230,6 +230,8 @@ for {set tier 0} {$tier < 2} {incr tier} {
         $x0 $x1 [expr {$tier_y + $write_low}] [expr {$tier_y + $write_high}]
 }
 
+source $::env(LAYOUT_FLOW)/regions.tcl
+
 # rows, taps and endcaps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y

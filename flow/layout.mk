@@ -22,6 +22,10 @@ export LAYOUT_OUTLINE = $(OUTLINE)
 export LAYOUT_PIN_ORDER = flow/pins/north_order.tsv
 export LAYOUT_DENSITY = $(PLACE_DENSITY)
 
+# Read-path homes of the placement candidates (flow/regions.tcl), none in the release flow
+LAYOUT_HOMES ?=
+export LAYOUT_HOMES
+
 LAYOUT_RUN = taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit
 LAYOUT_SCRIPTS = flow/setup.tcl $(LAYOUT_PLATFORM)/$(TECH_LEF)
 
@@ -51,7 +55,7 @@ flow/pins/north_order.tsv: flow/pins/north_order.tcl
 	tclsh $< > $@
 
 # stages
-$(LAYOUT_DIR)/1_floorplan.def: flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_NETLIST) $(OUTLINE) $(FLOW_SDC_FILES)
+$(LAYOUT_DIR)/1_floorplan.def: flow/floorplan.tcl flow/regions.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_NETLIST) $(OUTLINE) $(FLOW_SDC_FILES)
 	$(call layout_stage,flow/floorplan.tcl,netlist,1_floorplan)
 
 $(LAYOUT_DIR)/2_grid.def: flow/grid.tcl $(LAYOUT_DIR)/1_floorplan.def
