@@ -1,9 +1,14 @@
-# Insertion delay and skew at the registers and macros of each clock, per corner
+# Insertion delay, skew and clock pin slew of each clock, per corner
 #
 # A latency is the midpoint of the early and late arrival of the rising
 # edge, as the port budgets take it. Clock gates are left out. The lead is
 # how far the macros' clock comes ahead of the registers that feed them.
 
+# Sign-off judges clock slew at TT, so TT is read as a corner of its own
+# beside the flow's.
+if {"TT" ni $::env(LAYOUT_CORNERS)} {
+    append ::env(LAYOUT_CORNERS) " TT"
+}
 source $::env(LAYOUT_FLOW)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -93,5 +98,144 @@ foreach clock {core_clk hub_clk} {
             [expr {$feeding_low - $macro_high}] [expr {$feeding_mean - $macro_mean}]]
     }
 }
+
+# clock network from each clock port
+# Buffers and inverters pass the clock on, and so do clock gates, whose
+# output starts a net of its own. Every other load is a sink.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set clock_pins {}
+set leaves {}
+foreach clock {core_clk hub_clk} {
+    set nets [list [[$block findBTerm $clock] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set driver_cell port
+            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found driver_x driver_y
+        } else {
+            set driver_cell [[[$driver getInst] getMaster] getName]
+            lassign [$driver getAvgXY] found driver_x driver_y
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [sta::db_to_sta_pin $iterm]
+            if {[$master isBlock]} {
+                set kind macro
+            } elseif {[string match ICG* [$master getName]]} {
+                set kind gate
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                set kind buffer
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[get_property $pin is_register_clock]} {
+                set kind register
+            } else {
+                error "clock $clock reaches [$inst getName]/[[$iterm getMTerm] getName], which is no buffer, gate or register"
+            }
+            dict lappend clock_pins $kind [list $clock $pin]
+            if {$kind in {register macro}} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $pin [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            }
+        }
+        if {[llength $sinks]} {
+            lappend leaves [list $clock [$net getName] $driver_cell [expr {$driver_x / $dbu}] [expr {$driver_y / $dbu}] $sinks]
+        }
+    }
+}
+
+# worst slew of a pin, rise or fall, in each corner
+proc worst_slew {pin corner} {
+    with_output_to_variable text { report_slews -scenes $corner -digits 2 $pin }
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text all rise fall]} {
+        error "no slew read at [get_full_name $pin] in $corner: $text"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+# clock pin slew by kind
+# The limit is sign-off's clock pin slew limit, read at TT there.
+set slew_limit 60.0
+set corners_read $::env(LAYOUT_CORNERS)
+puts $report ""
+puts $report [format "%-9s %-6s %-20s %6s %6s %8s  %s" clock corner "clock pins" count over worst "worst pin"]
+set slews {}
+foreach clock {core_clk hub_clk} {
+    foreach corner $corners_read {
+        foreach kind {buffer gate register macro} {
+            set worst -1
+            set worst_pin ""
+            set count 0
+            set over 0
+            foreach entry [expr {[dict exists $clock_pins $kind] ? [dict get $clock_pins $kind] : {}}] {
+                lassign $entry pin_clock pin
+                if {$pin_clock ne $clock} continue
+                set slew [worst_slew $pin $corner]
+                dict set slews $corner [get_full_name $pin] $slew
+                incr count
+                if {$slew > $slew_limit} {
+                    incr over
+                }
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+            if {!$count} continue
+            puts $report [format "%-9s %-6s %-20s %6d %6d %8.1f  %s" $clock $corner $kind $count $over $worst $worst_pin]
+        }
+    }
+}
+
+# leaves
+# Span is the half-perimeter of the box round the driver and its sinks,
+# reach the longest Manhattan distance from the driver to a sink.
+set rows {}
+foreach leaf $leaves {
+    lassign $leaf clock net_name driver_cell driver_x driver_y sinks
+    set xs [list $driver_x]
+    set ys [list $driver_y]
+    set reach 0.0
+    set worst [dict create]
+    foreach sink $sinks {
+        lassign $sink pin x y
+        lappend xs $x
+        lappend ys $y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+        foreach corner $corners_read {
+            set slew [dict get $slews $corner [get_full_name $pin]]
+            if {![dict exists $worst $corner] || $slew > [dict get $worst $corner]} {
+                dict set worst $corner $slew
+            }
+        }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    lappend rows [list $clock $net_name $driver_cell [llength $sinks] $span $reach {*}[lmap corner $corners_read { dict get $worst $corner }]]
+}
+set rows [lsort -real -decreasing -index 6 $rows]
+foreach corner $corners_read {
+    set column [expr {6 + [lsearch $corners_read $corner]}]
+    set over 0
+    foreach row $rows {
+        if {[lindex $row $column] > $slew_limit} { incr over }
+    }
+    puts $report [format "leaves %d, %d over %.0f ps at %s" [llength $rows] $over $slew_limit $corner]
+}
+set spans [lsort -real [lmap row $rows { lindex $row 4 }]]
+puts $report [format "leaf span median %.1f um, 90%% %.1f um, largest %.1f um" \
+    [lindex $spans [expr {[llength $spans] / 2}]] [lindex $spans [expr {[llength $spans] * 9 / 10}]] [lindex $spans end]]
+puts $report ""
+puts $report [format "%-9s %-44s %-22s %5s %7s %7s %s" clock leaf driver sinks span reach [join [lmap corner $corners_read { format %7s $corner }] " "]]
+foreach row $rows {
+    lassign $row clock net_name driver_cell count span reach
+    puts $report [format "%-9s %-44s %-22s %5d %7.1f %7.1f %s" $clock $net_name $driver_cell $count $span $reach \
+        [join [lmap slew [lrange $row 6 end] { format %7.1f $slew }] " "]]
+}
 close $report
-puts [exec cat $::env(CLOCK_REPORT)]
+puts [exec head -60 $::env(CLOCK_REPORT)]
