@@ -124,8 +124,7 @@ estimate_parasitics -placement
 # branch, which starts at the root, so the macros would lead the registers
 # that feed them by about 80 ps at FF, and every macro read would need hold
 # cells at the slot and FIFO registers. Buffers ahead of the branch's root
-# bring the mean lead at FF to within 5 ps of the aim, release 2.0's mean,
-# which keeps the plan's 30 ps at the least.
+# bring the mean lead at FF to within 5 ps of the aim, release 2.0's mean.
 # mean core_clk arrival over the pins that have one
 proc mean_arrival {pins corner} {
     set sum 0.0

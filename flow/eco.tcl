@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source $::env(LAYOUT_FLOW)/setup.tcl
+source $::env(LAYOUT_FLOW)/scan.tcl
 source $::env(LAYOUT_FLOW)/route_settings.tcl
 
 file mkdir $layout/reports
@@ -10,6 +11,28 @@ set rules $kit/rcx_patterns.rules
 # scan_en free for slew, its paths cut, as at the clock tree
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# scan port buffers to their pins
+# Moved on the routed block, where each lands on a free site, so that no
+# other cell moves; their nets are routed again.
+global_route -start_incremental
+set touched {}
+foreach inst [place_scan_port_buffers] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $layout/reports/9_eco_scan.drc.rpt
+puts "eco: [dict size $touched] nets of the scan port buffers routed again"
 
 # routed design as it stands
 extract_parasitics -for_timing -ext_model_file $rules

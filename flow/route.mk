@@ -92,3 +92,22 @@ check-groute-route: $(GROUTE_DEF)
 .PHONY: check-groute-route
 
 SIGNOFF_MORE_CHECKS += check-groute-route
+
+# scan port buffers of the final layout at their pins
+check-scan-buffers: $(FINAL_DEF)
+	LAYOUT_INPUT=$(FINAL_DEF) $(ROUTE_RUN) scripts/check_scan_buffers.tcl
+
+# The check must fail on the final layout with the buffer of scan_in[7] moved away.
+check-scan-buffers-fault: $(FINAL_DEF)
+	LAYOUT_INPUT=$(FINAL_DEF) LAYOUT_BROKEN=$(LAYOUT_DIR)/scan_buffer_moved $(ROUTE_RUN) \
+	  tests/cases/scan_buffer_moved.tcl > $(LAYOUT_DIR)/logs/scan_buffer_moved.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/scan_buffer_moved.log; exit 1; }
+	if LAYOUT_INPUT=$(LAYOUT_DIR)/scan_buffer_moved.def $(ROUTE_RUN) scripts/check_scan_buffers.tcl \
+	  > $(LAYOUT_DIR)/logs/check_scan_buffers_fault.log 2>&1; then \
+	  echo "scan buffer check passed a moved buffer"; exit 1; fi
+	grep "SCAN-BUFFERS FAIL: scan_in\[7\] buffer .* is 11[0-9]\.[0-9]* um from its pin" \
+	  $(LAYOUT_DIR)/logs/check_scan_buffers_fault.log
+
+.PHONY: check-scan-buffers check-scan-buffers-fault
+
+SIGNOFF_MORE_CHECKS += check-scan-buffers check-scan-buffers-fault

@@ -54,6 +54,25 @@ lead is within 5 ps of release 2.0's 50 ps. On release 2.0's placement each stag
    cts: core_clk macro lead at FF 62.9 ps with 2 delay buffers
    cts: core_clk macro lead at FF 53.5 ps with 3 delay buffers
 
-Not run on these trees: sign-off, the ECO round of t5, and another thread count. The five buffer
+Run r2 took release 2.0's placement through the whole flow with this stage (tree, both routes,
+the ECO round). Detailed routing ended with 0 violations, and the flow's final report reads
++38.5 ps of setup and +13.7 ps of hold with 603 hold cells. Its clock report on the final DEF::
+
+   core_clk  SS     buffer                 2376     11     72.0  clkbuf_2_3__f__015853_/A
+   core_clk  SS     register              10933      0     39.0  u_egress.g_entry[1].g_group[2].data_q[20]$_DFF_P_/CLK
+   core_clk  TT     buffer                 2376      4     66.5  clkbuf_2_3__f__015853_/A
+   core_clk  TT     register              10933      0     27.1  u_egress.g_entry[1].g_group[2].data_q[20]$_DFF_P_/CLK
+   core_clk  FF     macro lead                      23.9     48.0
+   leaves 1453, 0 over 60 ps at SS
+
+Every register and gate clock pin is within 60 ps, with 21 ps to spare at SS, but eleven inputs
+of inner tree buffers are over 60 ps at SS and four at TT. They sit on gated-clock nets whose
+sinks the placement spread over two pin channels, so the net from the gate's first buffer to the
+next level crosses a macro (slot 7's gate of group 0: ``clknet_0__015853_`` runs from its
+BUFx24 at x = 237.2 um to a buffer at x = 310.8 um).
+The least lead at FF, 23.9 ps, is under the 30 ps that the plan derived; hold at FF is met by
+the repairs.
+
+Not run on these trees: sign-off of t5, and another thread count. The five buffer
 pins over 60 ps in t5 sit on inner nets that cross a macro or run in the tier gap. Sign-off's
 clocks check judges the register clock pins, and the flow's clock report lists every pin.
