@@ -48,7 +48,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout/r
 # go first with the delay cells barred, because repair_design otherwise
 # takes an HB1xp67 as a slew buffer on the long detoured nets beside the
 # south pin channels. Hold follows with them freed, and a last pass mends
-# the limits that the hold cells break.
+# the limits that the hold cells break, aiming 5 ps under the slew limits:
+# without that margin its rounds were taken back and left one select net
+# of the crossbar at 330 ps against 320 (run r4).
 set repair_settings [list -extract_args [list -ext_model_file $rules] \
     -route_args [list -output_drc $layout/reports/9_eco.drc.rpt]]
 repair_routed_timing -rounds 3 -more_rounds -setup_margin 10 -skip_hold {*}$repair_settings
@@ -56,7 +58,8 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_routed_timing -rounds 3 -more_rounds -setup_margin 10 -hold_margin $::env(HOLD_AIM_ECO) -skip_design \
     {*}$repair_settings
 set_dont_use {HB*xp67_ASAP7_75t_*}
-repair_routed_timing -rounds 2 -more_rounds -setup_margin 10 -skip_hold {*}$repair_settings
+repair_routed_timing -rounds 2 -more_rounds -setup_margin 10 -skip_hold -design_args {-slew_margin 5} \
+    {*}$repair_settings
 
 # fill, supplies and a last check of the wiring
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
