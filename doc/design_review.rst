@@ -436,3 +436,74 @@ and the rows that name it are open until it has run.
      - ``make check-utilization`` and the floorplan check (``make
        check-floorplan``) at 46.4%. The synthesis at 1.111 ns gives
        46.37%.
+
+Release 2.1 review
+------------------
+
+Findings G1 to G5 came from a review of the specification's section on
+release 2.1 before design work on it, and the section holds their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The central channel cannot hold what the data flow puts there: about
+       6,510 um2 of rows after the FIFO and tracker macros, against about
+       6,700 um2 of units before any buffer and 7,800 at placement, where
+       the flow's density allows about 4,040. Moving the control units out
+       alone leaves 106%, the channel cannot widen by more than about 2 um
+       a side, and moving the egress buffer out adds about 580 crossings to
+       one edge.
+     - serious
+     - The specification states that about 3,300 um2 must live outside the
+       channel and gives each wide unit's area. Homes were tried in the
+       stated order, with the crossings counted for each.
+     - The count by unit (runs cross-r20 and cross-r11) and seven
+       placement candidates at the placement-stage global route (runs
+       place-a to place-g, one taken through routing as route-b). No
+       candidate met the routability target, which stays open.
+   * - G2
+     - The data flow needs 1,584 M6 crossings per edge, not 1,328, because
+       the write data is registered once per tier. The read bands cannot
+       carry their 512 bits a tier, so some read bits must cross in the
+       write bands.
+     - serious
+     - The budget is built on 1,584 per band with the read and write split
+       (about 70 and 80 read bits in the south and north write bands).
+     - ``make check-m6-budget`` on the placement-stage global route; it
+       fails on release 2.0's placement (south read band 460 and 468
+       against 443)
+   * - G3
+     - "No overflow" and "at most 50 edges over adjusted capacity" are
+       different measures, and release 1.1 never had zero such edges.
+     - serious
+     - At each of the three global routes the router must pass without
+       overflow let through, with at most 50 edges over adjusted capacity,
+       each with a free track. Release 1.1's placement-stage figure is
+       measured once.
+     - ``make check-groute-place`` and ``make check-groute-route``;
+       release 1.1's placement-stage route gives 1,779 edges (run
+       cross-r11)
+   * - G4
+     - Starting every chain at its ``scan_in`` pin and ending it at its
+       ``scan_out`` conflicts with the dealing of clock-gate branches: two
+       chains lie wholly in the central channel, 36 to 40 um from their
+       ports.
+     - minor
+     - Every scan port's buffer at its pin; first and last flops near the
+       ports where the dealing allows; a new dealing recounts the hops
+       against the 1,500-cell cap.
+     - The floorplan and scan check (scan port buffers), the hand-off
+       timing check at every port, the hold census
+   * - G5
+     - 60 ps at SS leaves about 6 ps at TT, not 7, since the leaf of
+       release 2.0 reads 0.9 of its SS slew at TT.
+     - minor
+     - Corrected in the aim: 54 ps at SS for a leaf, 48 ps for the tree.
+     - Sign-off's clocks check; the clock report's leaf table at SS and TT

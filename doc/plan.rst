@@ -1690,6 +1690,130 @@ Targets of release 2.0
        corner
      - ``make handoff`` and its checks
 
+Release 2.1: the read path and the clock tree
+---------------------------------------------
+
+Release 2.0 was not signed off. Two register clock pins of one leaf read
+66.5 ps at TT against 60 ps, the scan port model missed flat timing at
+``scan_in[7]``, and its routing rested on one draw: the placement-stage
+global route left 2,227 gcell edges over their adjusted capacity, and the
+route after the tree let its overflow through. Release 2.1 keeps release
+2.0's function, RTL, outline, pins, pin shapes, M7 straps and feed rows.
+
+Crossings of the central channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wire between the central channel and a pin channel runs on M6 over
+the macros beside the channel. The data flow needs 1,584 of them at each
+edge: 1,024 read bits (four slots of 256), the write data of both tiers
+(registered once per tier, so 256 bits in each tier's write band) and
+about 48 control, clock and scan wires. The router keeps 90% of the free
+M6 tracks (an adjustment of 0.1), which gives each band the budget below.
+The read bands cannot carry their 512 bits, so about 70 to 80 read bits a
+tier must cross in the write band.
+
+===============  ===========  ======  =====  =====  =======  =====
+Band             Free tracks  Budget  Read   Write  Control  Total
+===============  ===========  ======  =====  =====  =======  =====
+South read       493          443     443                    443
+South write      534          480     69     256             325
+South control    103          92                    24       24
+Tier gap         78           70
+North read       477          429     429                    429
+North write      536          482     83     256             339
+North control    103          92                    24       24
+Total            2,324        2,088   1,024  512    48       1,584
+===============  ===========  ======  =====  =====  =======  =====
+
+``make crossings`` counts what the placement-stage global route sends
+across each edge, band by band, and names the units at both ends of every
+crossing net by tracing buffers and logic to registers, macros and ports
+(``runs/crossings_1.rst``). On release 2.0's placement it counts 1,912
+crossings west and 2,085 east. The read and write bits are at their need.
+The excess (328 and 501) is the wide units' own wires: egress, engine and
+crossbar cells on both sides of an edge (213, 184 and 81 crossings), and
+the control units, which the placer put in the west pin channel (193
+control wires west against 48). Release 1.1's placement crosses 1,836 and
+1,825. Its crossbar netlist is the same (6,456 against 6,464 cells in the
+port registers' fan-in), so the difference is placement: release 2.0 has
+more slot, select and table registers inside the central channel and
+more of the egress and engine east of it. ``make check-m6-budget`` holds
+each band to its budget.
+
+Area of the central channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The central channel has 6,510 um2 of rows after the FIFO and tracker
+macros, and both releases place about 4,300 um2 of cells there (66%). The
+units that the data flow puts there come to about 7,600 um2 at placement:
+crossbar 2,000, engine 2,150, egress 1,870, FIFO, parser and write data
+1,040, control 450 and ports 120, the slot registers and selects (1,200)
+living in the pin channels. So about 3,300 um2 must live outside the
+channel whatever the placement does. The pin channels have 5,600 um2 of
+rows and the tier gap outside the central channel about 1,600.
+
+We tried seven placements that give the read path homes (regions and
+groups found by name, ``flow/regions.tcl``), and an egress buffer of 8
+beats instead of 13 (``runs/placement_f900_2.rst``). Slot registers held
+over their own read pins gave the best timing (+43 ps after repair at the
+placement-stage route, against -327 ps), but pushed the control units and
+a third of the egress into the far pin channels, and that placement did
+not route (10,760 violations left). Crossbar and engine slices in the pin
+channels doubled the crossings, since a slice's selects, loads and table
+copy cross with it and the strips are 8 um wide. The shorter egress buffer
+took 470 to 670 um2 out and crossed least (1,916 and 1,873), but its route
+had three times release 2.0's congested edges. None came near 50 edges, and
+none beat release 2.0's 2,227, so release 2.1 keeps release 2.0's RTL and
+placement flow, the only placement of the 900 MHz netlist seen to route
+clean, and the routability targets stay open with these figures.
+
+Clock tree
+~~~~~~~~~~
+
+The register trees are built to the slew limit at the tree stage, so no
+repair on the routed block is needed for it. Each clock gate is moved to
+the centroid of its sinks before the tree is built, and the tree builder
+clusters at most 16 sinks within 20 um under each leaf buffer and aims at
+48 ps on every clock pin at SS.
+
+The span follows from the leaf buffer and the wire at SS. A BUFx12f with
+a 40 ps input drives 16 sinks (0.448 fF each) and 40 um of wire in 21.8 ps.
+With the platform's wire values (M2 46.2 ohm/um and 0.185 fF/um, M3 36.3
+and 0.154, M5 19.3 and 0.172) and every sink lumped at the far end, the far
+sink of a 16-sink leaf reaches 54 ps, 6 ps under the limit for routing,
+after 43 um of M2, 54 um of M3 or 82 um of M5. A span of 20 um leaves room
+for a route twice as long as the span. The whole tree aims at 48 ps, since
+routing added up to 18 ps to the inner nets of a tree built to 54 ps where
+they cross the crowded bands. Routed leaves read about 0.7 of their SS
+slew at TT.
+
+On release 2.0's placement the tree has 1,453 leaves of 7.8 sinks on
+average and spans of at most 29.5 um (9.2 um median), against 885 leaves
+and up to 84.7 um. Routed, the worst register clock pin reads 42.4 ps at
+SS and 30.3 ps at TT, against 74.0 and 66.2 ps. The tree is deeper and
+costs about 50 ps more insertion delay at SS. The core_clk macro branch
+still leads the registers that feed the macros by at least 59 ps at FF
+(30 ps needed), but its largest lead at SS rises to about 153 ps, over the
+150 ps that the read paths were given. Setup into the macros does not bind
+on this layout.
+
+Scan ports
+~~~~~~~~~~
+
+The timing model of a port is written without the cell that drives it, so
+it prices a long wire between a port and its first cell differently from
+flat timing: on release 2.0 the buffer of ``scan_in[7]`` sat 115 um from its
+pin and the model missed by 11.9 ps. The ECO round now moves the first cell
+of every scan port, and a new buffer on ``scan_en``, to the free site nearest
+its pin on the routed block and routes their nets again, so that no other
+cell moves. The ports at the ends of the central channel stand over the
+macro keep-out and the rows beside them are full, so their buffers land up
+to 4.9 um out, and ``make check-scan-buffers`` allows 5 um. The chains keep
+release 2.0's dealing and order. Taking each chain's ends near its ports at
+placement gave 1 to 40 um between them, against up to 301 um, and 5 more hops
+between branches, but it rerolled the placement, and that placement did not
+route (``runs/scan_ports_1.rst``).
+
 Earlier releases
 ----------------
 

@@ -40,6 +40,22 @@ e8c          ECO, route     +31 / +212      0          +13.5 26% of die   0     
 mut-1        table mutants  n/a             n/a        n/a   n/a          n/a   n/a       table_mutants_1.rst
 e8e          ECO, route     n/a             n/a        -69   26% of die   187   n/a       layout_f900_1.rst
 rel20-a      ECO, route     -86             -505       -68   26% of die   213   n/a       layout_f900_1.rst
+cross-r20    global route   -327 / +241     -2,200     n/a   2,227 edges  n/a   8,863     crossings_1.rst
+cross-r11    global route   +33 / +200      0          n/a   1,779 edges  n/a   8,881     crossings_1.rst
+place-a      global route   -85 / +168      -546       n/a   20,000 edges n/a   9,803     placement_f900_2.rst
+place-b      global route   +43 / +167      0          n/a   4,648 edges  n/a   8,926     placement_f900_2.rst
+route-b      route          -49 / +172      -257       +7.9  33% of die   10760 9,155     placement_f900_2.rst
+place-c      global route   +10 / +241      0          n/a   6,777 edges  n/a   9,002     placement_f900_2.rst
+place-d      global route   -16 / +199      -16        n/a   20,000 edges n/a   9,811     placement_f900_2.rst
+place-e      global route   -303 / -216     -2,798     n/a   18,840 edges n/a   8,964     placement_f900_2.rst
+place-f      global route   +35 / +151      0          n/a   2,971 edges  n/a   8,253     placement_f900_2.rst
+place-g      global route   -4 / +221       -11        n/a   6,980 edges  n/a   8,393     placement_f900_2.rst
+t5           route          -75 / n/a       -468       +13.8 n/a          1     8,947     clock_tree_2.rst
+r1           route          -75 / +222      -468       +13.8 26% of die   0     9,315     clock_tree_2.rst
+r2           ECO, route     +39 / +222      0          +13.7 26% of die   0     9,244     clock_tree_2.rst
+s2           route          +69 / n/a       0          n/a   n/a          0     8,747     scan_ports_1.rst
+r3           route          +3 / +195       0          +12.8 n/a          80    9,157     scan_ports_1.rst
+r4           ECO, route     +30 / +222      0          +13.7 26% of die   0     9,244     scan_ports_1.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
@@ -55,3 +71,15 @@ whole, and eco1-h stopped after the netlist step's routing; release-1.2 gives th
 with release 1.1's rebuilt beside it unchanged (its DRC column counts the router's
 violations left by a four-iteration cap). Their overflow is that of the incremental global
 route of the netlist step.
+
+The release 2.1 rows: cross-r20 and cross-r11 are release 2.0's and release 1.1's placements
+through the placement-stage global route, and place-a to place-g the read-path candidates there
+(their overflow is the router's count of gcell edges over adjusted capacity, capped at 20,000 by
+its report). route-b took place-b through both routes; its detailed route gave up with 10,760
+violations, so its slack is that of global route. t5, r1 and r2 are the trees built to the slew
+limit on release 2.0's placement: t5 and r1 without the macro branch's delay buffers (r1 added
+2,823 hold cells at global route), r2 with them through the ECO round. s2 and r3 moved the scan
+port buffers and the chains' ends at placement (s2 on release 2.0's tree, r3 on the new one,
+which stopped at about 80 routing violations), and r4 is r2 with the buffers moved in the ECO
+round. Overflow given as a share of the die is the router's share of gcells asking more than
+detailed routing can fill.
