@@ -177,7 +177,7 @@ for {set stage 1} {$stage <= 8} {incr stage} {
     if {$lead <= $lead_aim + 5.0} break
     set input [$macro_root findITerm A]
     set source [$input getNet]
-    set net [odb::dbNet_create $block core_clk_macro_delay$stage]
+    set net [odb::dbNet_create $block core_clk_macro_delayed$stage]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $delay_master core_clk_macro_delay$stage]
     $buffer setLocation $root_x $root_y
