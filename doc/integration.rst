@@ -6,17 +6,19 @@ write-cache hub and eight of the sixteen channel engines. The block is a hard
 macro on ASAP7 with the stack cut to M7, 348.408 x 174.420 um, with every
 signal port on its north edge and its supply pins on the M7 straps.
 
-Release 2.0 is one new layout of the block. It is closed with ``core_clk`` at
-900 MHz and signed off at two speed grades, 800 MHz and 900 MHz, which differ
-only in the frequency of ``core_clk``. At either grade it takes the place of
-release 1.2 in the top. The outline, the ports, the pin order, the pin shapes
-and the positions and widths of the M7 straps are those of release 1.2, so
-the top keeps its floorplan, its routes to the ports and its M7 grid. What
-the top must take anew is the timing: the model and the SDC views come from
-the new layout, and the 900 MHz grade has SDC views of its own. The port
-behaviour is in Heulandite-PCR interface. Release 1.2 behaves at its ports
-as release 2.0 does at 800 MHz, so firmware written for release 1.2 needs no
-change at either grade.
+Release 2.1 is the current layout of the block. It is closed with
+``core_clk`` at 900 MHz and signed off at two speed grades, 800 MHz and
+900 MHz, which differ only in the frequency of ``core_clk``. It keeps release
+2.0's netlist, placement and scan chains, and builds the clock trees, the
+routes and the final repairs anew. At either grade it takes the place of
+release 1.2 or release 2.0 in the top. The outline, the ports, the pin order,
+the pin shapes and the positions and widths of the M7 straps are those of
+release 1.2, so the top keeps its floorplan, its routes to the ports and its
+M7 grid. What the top must take anew is the timing: the model and the SDC
+views come from the new layout, and the 900 MHz grade has SDC views of its
+own. The port behaviour is in Heulandite-PCR interface. Release 1.2 behaves
+at its ports as release 2.1 does at 800 MHz, so firmware written for release
+1.2 needs no change at either grade.
 
 Sign-off on the final layout gives SIGNOFF OPEN at both grades (run release-2.0): every check
 passes but the clock slew of two register pins of one leaf, 66.5 ps against 60 ps at TT,
@@ -138,15 +140,95 @@ the cells is new, because the layout is new.
 
 Differences of the LEF abstract from release 1.2's:
 
-* none: the abstract written from release 2.0's layout equals release 1.2's in its size, every
-  pin shape and every obstruction (``make check-handoff-abstract-release``, run release-2.0)
+* none: the abstract written from the final layout of run release-2.1
+  equals release 1.2's in its size, every pin shape and every obstruction
+  (``make check-handoff-abstract-release``)
 
 The grid change of release 2.0 lies inside the block, under the abstract's
 obstructions on M1 to M6 (see Power feed). The budgets of the SDC views
 count from the register nearest the mean clock arrival, and that register
-is another one on the new layout. The top must therefore take the model and
-the SDC views of release 2.0 together and read none of release 1.2's with
-them.
+is another one on each new layout. The top must therefore take the model and
+the SDC views of release 2.1 together and read none of release 1.2's or
+release 2.0's with them.
+
+Changes for the top since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps release 2.0's netlist, placement and scan chains, and
+builds the clock trees, the routes and the final repairs again. The ports,
+the pin order, the pin shapes, the LEF abstract and the M7 straps, and with
+them the feed rows, are unchanged. On the final layout of run release-2.1
+every pin equals release 1.2's in order, shape and place, on the floorplan
+and on the final DEF (``make check-pin-shapes``), the ports lie in the order
+of ``north_order.tsv`` (``make check-handoff-pins``), and the abstract
+equals release 1.2's and is byte for byte release 2.0's. The pin order file
+and ``reduce_stack.tcl`` are release 2.0's files.
+
+The register trees are now built to keep every clock pin within the slew
+limit, with at most 16 sinks under a leaf buffer, so the ``core_clk`` tree
+is deeper and its registers get their clock about 46 ps later at SS. The
+macros' branch of ``core_clk`` has delay stages ahead of it to keep its
+lead over the registers that feed the macros. The ``hub_clk`` registers get
+their clock about 53 ps earlier than on release 2.0. The table gives the
+mean arrival after the clock port from the flow's clock report of each
+final layout.
+
+.. list-table:: Mean clock arrival after the clock port in ps
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Clock
+     - Corner
+     - Registers, release 2.0
+     - Registers, release 2.1
+     - Macros, release 2.0
+     - Macros, release 2.1
+   * - ``core_clk``
+     - SS
+     - 365.1
+     - 411.4
+     - 265.6
+     - 337.1
+   * - ``core_clk``
+     - FF
+     - 216.1
+     - 247.5
+     - 156.8
+     - 199.9
+   * - ``hub_clk``
+     - SS
+     - 222.9
+     - 169.9
+     - 111.9
+     - 90.8
+   * - ``hub_clk``
+     - FF
+     - 132.0
+     - 98.5
+     - 61.3
+     - 51.4
+
+A top that balanced its clocks to release 2.0 must move them by these
+figures (see Clocks). The reference registers of the budgets are other
+ones, at SS ``u_egress.g_entry[9].g_group[0].data_q[10]`` on ``core_clk``
+and ``u_ingress_fifo.in_data[239]`` on ``hub_clk``. With the later
+``core_clk`` tree, ``scan_en`` must be held 125 ps past the mean arrival
+instead of 81 ps (-80.3 ps of hold at SS on release 2.0, run release-2.0).
+
+The first cell behind every scan port, and a new buffer on ``scan_en``, now
+sits 0.38 to 4.89 um from its pin (the ECO round's log of run release-2.1),
+where release 2.0 had the buffer of ``scan_in[7]`` 115 um away. The model
+therefore sees a short port wire on every scan port. Its input capacitance
+is 0.46 to 1.40 fF on ``scan_in`` (up to 30.9 fF on release 2.0) and 1.02 fF
+on ``scan_en`` (0.765 fF), and ``scan_in[7]``, 11.9 ps off flat timing on
+release 2.0, now lies within 0.2 ps at every corner.
+
+The other views change as a new layout does. The netlist holds 59,900
+cells against 59,094, among them 2,427 clock-tree buffers against 1,182 and
+603 hold buffers against 1,019. The Liberty models have the same 853 arcs
+at each corner with new values, and the SDC views differ from release 2.0's
+only in their reference registers (compared on the 800 MHz ``func`` view
+at SS).
 
 The abstract in a top-level session
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,8 +250,12 @@ over the block's width, 3.2 um apart, reaching 0.5 um into the outline at
 both edges. The global and detailed router then join every top pin to its
 block pin on M2 to M7. On the views of run release-1.1, which release 1.2
 kept, all 577 nets routed (86,880 um of wire) with no router violation, and
-all 218 top straps joined a block strap of their own net. On the views of
-release 2.0 the session gives (not measured on release 2.0's layout).
+all 218 top straps joined a block strap of their own net. The abstract of
+release 2.1 is byte for byte that of release 2.0, and on it the session
+gives the same result: 577 of 577 nets routed (86,880 um of wire), no
+router violation after global or detailed routing, and 218 of 218 top
+straps joined to a block strap of their own net, every block strap end
+met.
 
 Timing model
 ~~~~~~~~~~~~
@@ -183,13 +269,12 @@ so it holds the functional arcs, the arcs of every ``scan_in`` and
 clocks.
 
 Our sign-off holds ``scan_en`` constant in each mode, so its timing is the
-top's to close. With ``scan_en`` free, the flat block gives its paths
-(not measured on release 2.0's layout) of hold at FF against the 0 ps minimum input
-delay of the constraints, and (not measured on release 2.0's layout) at SS. On
-earlier layouts its setup in ``func`` missed the core clock by far. The top
-must therefore change ``scan_en`` only with the clocks stopped, or hold it
-at least (not measured on release 2.0's layout) past the block's mean register clock
-arrival (the budgets' reference), and time it under its own test
+top's to close. With ``scan_en`` free, the flat block of release 2.1 gives
+its paths -88.0 ps of hold at FF against the 0 ps minimum input delay of the
+constraints, and -124.2 ps at SS. Its setup in ``func`` misses by far
+(-1,565 ps at SS). The top must therefore change ``scan_en`` only with the
+clocks stopped, or hold it at least 125 ps past the block's mean register
+clock arrival (the budgets' reference), and time it under its own test
 constraints.
 
 We don't write the model under the ``shift`` constraints, because OpenSTA
@@ -233,17 +318,19 @@ wrapper does not have, so the model's slack is first moved by the clock
 arrival of the register nearest that mean (late for setup, early for hold),
 taken for the clock that launches an input and the clock that captures an
 output. The flat session also checks that every SE pin that ``scan_en``
-reaches, on scan flops and clock gates, is timed for setup and hold. On the
-final layout of release 2.0:
+reaches, on scan flops and clock gates, is timed for setup and hold (11,492
+pins, 169 of them on clock gates). On the final layout of run release-2.1,
+1,148 checks on 573 ports in each mode and grade at each corner:
 
-=======  ================================  ================================
-Corner   Largest difference, any mode      Mean difference
-         and grade
-=======  ================================  ================================
-SS       not measured                      not measured
-TT       not measured                      not measured
-FF       not measured                      not measured
-=======  ================================  ================================
+=======  =============================================  ===============
+Corner   Largest difference, any mode and grade         Mean difference
+=======  =============================================  ===============
+SS       +1.1 ps (``scan_out[0]`` setup, ``hub_clk``)   0.3 ps
+TT       +1.2 ps (``scan_out[7]`` setup, ``core_clk``)  0.2 ps
+FF       +1.0 ps (``s_axis_tdata[142]`` setup)          0.2 ps
+=======  =============================================  ===============
+
+The three modes and grades give the same figures at each corner.
 
 On the layout of run release-1.2, with the 800 MHz grade alone, the largest
 differences were 3.1, 2.2 and 2.1 ps at SS, TT and FF, all on
@@ -254,9 +341,8 @@ The reset inputs are not compared. They are bounded by ``set_max_delay
 bound that no Liberty arc can hold, so the model gives them an ordinary setup
 arc against the clock period, and their hold is cut on both sides. The top
 must not read those two arcs as the bound. Flat, the bound is met with
-(not measured on release 2.0's layout) to spare on ``core_rst_n`` and
-(not measured on release 2.0's layout) on ``hub_rst_n`` at SS, and the synchronizers
-take a reset edge at any time.
+482.6 ps to spare on ``core_rst_n`` and 737.1 ps on ``hub_rst_n`` at SS on
+release 2.1, and the synchronizers take a reset edge at any time.
 
 SDC views
 ~~~~~~~~~
@@ -271,8 +357,11 @@ four FIFO macros' ``wclk`` pins and the unused read outputs of the tracker's
 second macro have no setup check under either SDC, and they and the first
 synchronizer stages, whose hold the constraints cut, have no hold check. On
 the layout of run release-1.1 every endpoint agreed to 0.00 ps in both modes
-at SS, TT and FF. On the final layout of release 2.0 the check gives
-(not measured on release 2.0's layout).
+at SS, TT and FF. On the final layout of run release-2.1 the check passes
+at SS: every endpoint agrees to 0.00 ps under the 800 MHz and 900 MHz
+``func`` views (27,763 endpoints each) and the ``shift`` view (39,255), with
+30 endpoints untimed for setup and 57 for hold under either SDC. At TT and
+FF the check has not yet been run on this layout.
 
 Ports
 -----
@@ -388,46 +477,46 @@ their own.
      - Macros
    * - SS
      - ``core_clk``
-     - 343.5 / 365.1 / 399.5
-     - not measured
-     - 255.8 to 281.3
+     - 356.7 / 411.4 / 480.6
+     - 380.0 to 442.7
+     - 306.6 to 372.9
    * - SS
      - ``hub_clk``
-     - 216.6 / 222.9 / 227.4
-     - not measured
-     - 111.5 to 112.1
+     - 150.4 / 169.9 / 187.4
+     - 155.8 to 184.4
+     - 83.0 to 99.1
    * - TT
      - ``core_clk``
-     - not measured
-     - not measured
-     - not measured
+     - 264.5 / 306.6 / 359.0
+     - 284.0 to 329.3
+     - 228.7 to 277.2
    * - TT
      - ``hub_clk``
-     - not measured
-     - not measured
-     - not measured
+     - 110.9 / 124.3 / 136.4
+     - 115.2 to 133.4
+     - 59.5 to 71.8
    * - FF
      - ``core_clk``
-     - 203.5 / 216.1 / 239.8
-     - not measured
-     - 148.9 to 170.2
+     - 212.3 / 247.5 / 289.9
+     - 230.4 to 264.5
+     - 182.4 to 221.9
    * - FF
      - ``hub_clk``
-     - 129.5 / 132.0 / 133.6
-     - not measured
-     - 60.9 to 61.4
+     - 88.2 / 98.5 / 108.0
+     - 90.9 to 106.1
+     - 46.6 to 56.7
 
-The figures are the flow's clock report of the final layout (run release-2.0), midway between
-early and late; the report times SS and FF only, and the reference registers that sign-off
-picks were not read out for this release.
+The figures come from the flat session of ``make check-handoff-timing`` at
+each corner on the final layout of run release-2.1. The flow's clock report
+gives the same register means at SS and FF, but it takes each pin at the
+midpoint between early and late, so its spread is narrower.
 
 The registers are the flops on each clock. Two inputs also end at an element
 clocked earlier than any register, which we take to be a clock-gate enable.
-At SS the worst setup path of ``s_axis_tvalid`` sees its clock at
-(not measured on release 2.0's layout) and that of ``m_axis_tready`` at
-(not measured on release 2.0's layout). The model holds all of this in its arcs, so a
-top that times the block by its model needs these figures only to balance
-its own clock. For example, a hub register that gets its clock as long after
+At SS the worst setup path of ``s_axis_tvalid`` sees its clock at 71.1 ps
+and that of ``m_axis_tready`` at 263.7 ps on release 2.1. The model holds
+all of this in its arcs, so a top that times the block by its model needs
+these figures only to balance its own clock. For example, a hub register that gets its clock as long after
 the block's ``hub_clk`` port as the SS mean in the table is aligned with the
 block's mean and has the 450 ps budget for setup at SS. Each picosecond by
 which it is clocked earlier adds to its setup slack and takes from its hold

@@ -1789,13 +1789,23 @@ slew at TT.
 
 On release 2.0's placement the tree has 1,453 leaves of 7.8 sinks on
 average and spans of at most 29.5 um (9.2 um median), against 885 leaves
-and up to 84.7 um. Routed, the worst register clock pin reads 42.4 ps at
-SS and 30.3 ps at TT, against 74.0 and 66.2 ps. The tree is deeper and
-costs about 50 ps more insertion delay at SS. The core_clk macro branch
-still leads the registers that feed the macros by at least 59 ps at FF
-(30 ps needed), but its largest lead at SS rises to about 153 ps, over the
-150 ps that the read paths were given. Setup into the macros does not bind
-on this layout.
+and up to 84.7 um. Routed, the worst register clock pin reads 39.0 ps at
+SS and 27.1 ps at TT in the flow's clock report, against 74.0 and 66.2 ps,
+and sign-off reads 25.9 ps at TT. The tree is deeper and costs about 46 ps
+more insertion delay at SS.
+
+The macro branch starts at the register tree's root, so the deeper tree
+would make the macros lead the registers that feed them by 82 ps at FF,
+and global route's hold repair then added 2,823 cells, most of them on the
+macros' read data into the slot and FIFO registers. The tree stage
+therefore measures the mean lead at FF after both trees are built and puts
+BUFx4f stages ahead of the macro branch's root until it is within 5 ps of
+release 2.0's 50 ps. Each stage takes about 9.4 ps at FF, and three are
+needed on this placement. The routed lead is then 23.9 ps at the least and
+48.0 ps on average at FF (35.4 and 74.0 ps at SS), against 31.3 and 50.1 ps
+on release 2.0, and global route adds 603 hold cells against 1,017. The
+least lead is under the 30 ps derived for release 1.0, and hold is met by
+the repairs (+10.35 ps at FF at sign-off).
 
 Scan ports
 ~~~~~~~~~~

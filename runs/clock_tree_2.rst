@@ -73,6 +73,10 @@ BUFx24 at x = 237.2 um to a buffer at x = 310.8 um).
 The least lead at FF, 23.9 ps, is under the 30 ps that the plan derived; hold at FF is met by
 the repairs.
 
-Not run on these trees: sign-off of t5, and another thread count. The five buffer
+The global route of r4, byte-identical to the release run's, was routed again at four threads
+instead of the flow's three (run route-4t, 7 min 13 s): 0 violations, and the DEF came out byte
+for byte that of three threads.
+
+Not run on these trees: sign-off of t5. The five buffer
 pins over 60 ps in t5 sit on inner nets that cross a macro or run in the tier gap. Sign-off's
 clocks check judges the register clock pins, and the flow's clock report lists every pin.

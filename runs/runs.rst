@@ -56,6 +56,7 @@ r2           ECO, route     +39 / +222      0          +13.7 26% of die   0     
 s2           route          +69 / n/a       0          n/a   n/a          0     8,747     scan_ports_1.rst
 r3           route          +3 / +195       0          +12.8 n/a          80    9,157     scan_ports_1.rst
 r4           ECO, route     +30 / +222      0          +13.7 26% of die   0     9,244     scan_ports_1.rst
+route-4t     route          +23 / +222      0          +13.7 26% of die   0     9,235     clock_tree_2.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
@@ -81,5 +82,6 @@ limit on release 2.0's placement: t5 and r1 without the macro branch's delay buf
 2,823 hold cells at global route), r2 with them through the ECO round. s2 and r3 moved the scan
 port buffers and the chains' ends at placement (s2 on release 2.0's tree, r3 on the new one,
 which stopped at about 80 routing violations), and r4 is r2 with the buffers moved in the ECO
-round. Overflow given as a share of the die is the router's share of gcells asking more than
+round. route-4t is the detailed route of r4's global route (the release's, byte for byte) again at
+four threads instead of three: 0 violations and a DEF byte-identical to the three-thread one. Overflow given as a share of the die is the router's share of gcells asking more than
 detailed routing can fill.

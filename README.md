@@ -14,21 +14,18 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`; integration note
 controller's top level are in `doc/integration.rst`, and the design review table in
 `doc/design_review.rst`.
 
-## Release 2.0
+## Release 2.1
 
-This is release 2.0 of the block: release 1.2's function (a table write is taken whatever the
-block holds, and each wordline is compensated with the table of the last write before its UP)
-in the RTL itself, and one new layout, closed at a 900 MHz core clock (`core_clk` at 1.111 ns)
-and signed off at both speed grades, 800 MHz (`signoff/heulandite.toml`) and 900 MHz
-(`signoff/heulandite_f900.toml`). The hub clock stays at 1.0 GHz. The layout keeps release
-1.2's outline, pins, pin order, pin shapes and M7 straps, so it drops into the top in place of
-release 1.2. The RTL is frozen at commit d2ac019, which applied ECO 1's patches and removed the
-register that ECO 1 left without a reader.
+This is release 2.1 of the block: release 2.0's function, RTL, outline, pins, pin order, pin
+shapes, M7 straps and placement, with register clock trees built to the slew limit at the tree
+stage and the scan port buffers moved to their pins in the ECO round. It is closed at a 900 MHz
+core clock (`core_clk` at 1.111 ns) and signed off at both speed grades, 800 MHz
+(`signoff/heulandite.toml`) and 900 MHz (`signoff/heulandite_f900.toml`), and it drops into the
+top in place of release 2.0.
 
-Its figures come from run release-2.0, `make signoff SIGNOFF_ARGS=--record` on a clone of
-commit d39fea3 (`runs/release_2_0.rst`): the clone was built to the routed block at commit 4be3b35
-and brought to d39fea3, which changes only the ECO round script and the pending list, and make
-rebuilt from the ECO round on. Later commits change documents and run records only.
+Its figures come from run release-2.1, `make signoff SIGNOFF_ARGS=--record` on a clean clone of
+commit 242168f with the build folder started empty (`runs/release_2_1.rst`). Later commits change
+documents and run records only.
 
 Earlier releases and how to rebuild them: check out the commit and run `make signoff` there,
 with the machine's tools; each commit holds its own scripts and configurations.
@@ -39,58 +36,52 @@ with the machine's tools; each commit holds its own scripts and configurations.
 | 1.1 | 6246923 | hold-cell census and fixes, hand-off checks | release-1.1 |
 | 1.2 | a00d02b | release 1.1 with ECO 1 as a database ECO (`make signoff` rebuilds 1.1 and the ECO) | release-1.2 |
 | 2.0 | d39fea3 | ECO 1 in the RTL, one layout at 900 and 800 MHz | release-2.0 |
+| 2.1 | 242168f | release 2.0 with clock trees built to the slew limit and scan port buffers at their pins | release-2.1 |
 
-What is signed off: nothing in full. Both configurations give SIGNOFF OPEN with 27 checks
-passing, in both modes and at SS, TT and FF: the one open item is the clock slew of two register
-clock pins of one leaf, 66.5 ps against 60 ps at TT, which three repairs on the routed block
-did not fix (`runs/layout_f900_1.rst`), so it stands in `signoff/pending` and release 2.0 is
-**not signed off**. `signoff run ... --release`, which allows nothing open, fails on it. The project's edge-fed IR check also still fails, as in every release: fed
-only at the north and south ends of its M7 straps the block drops 58.7 mV on VDD and 63.2 mV on
-VSS at 900 MHz power against 21 mV. The drop-in feed holds: with the feed rows at 58 and 116 um
-that the integration notes give the top, the block drops 17.2 and 18.2 mV, within 21 mV.
+What is signed off: both configurations give **SIGNOFF PASS** (28 checks each, in both modes and
+at SS, TT and FF). What stays open is the routability of the layout, which the project's own
+checks judge and `make signoff` fails on (`signoff/pending`): the placement-stage global route
+leaves 2,227 gcell edges over the router's adjusted capacity against 50, the global routes
+after the tree let their overflow through, and the south read band carries 460 and 468 M6
+crossings against its budget of 443. Seven placements that gave the read path homes, and an egress
+buffer of 8 beats instead of 13, did not route better (`runs/placement_f900_2.rst`), so release
+2.1 keeps release 2.0's placement, which routes with 0 violations at three threads and, byte for
+byte the same, at four. The project's edge-fed IR check also still fails, as in every release;
+the drop-in feed with the top's feed rows holds (`runs/release_2_1.rst`).
 
-The layout is on the edge of what the south read band can route: every placement of the 900 MHz
-netlist tried leaves about a quarter of the die over the global router's capacity, and the
-detailed router cleared it only on the placement that the release grid gave (run e8); the flow
-pins its thread counts so that make rebuilds that layout exactly. The hand-off model of one scan input, `scan_in[7]`, is 11.9 ps off flat timing against 8 ps
-(`signoff/pending`). Other open points, each in its record: mutants 8 and 28 of sign-off's draw still survive (`tb/README.rst`); the SRAM
-macros have typical-only timing views, so paths through them, the power and the drops are
-estimates; `scan_en` is held constant in each mode by sign-off.
+Other open points, each in its record: mutants 8 and 28 of sign-off's draw still survive
+(`tb/README.rst`); the SRAM macros have typical-only timing views, so paths through them, the
+power and the drops are estimates; `scan_en` is held constant in each mode by sign-off; eleven
+inner clock-tree buffer inputs read over 60 ps at SS in the flow's clock report, though every
+register and clock-gate pin is within it (`runs/clock_tree_2.rst`).
 
 ## Targets and measured results
 
-Run release-2.0 on commit d39fea3, unless named otherwise. Where the two grades differ, the 900 MHz
+Run release-2.1 on commit 242168f, unless named otherwise. Where the two grades differ, the 900 MHz
 figure comes first.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, 900 MHz grade | 1.111 ns at SS, 0.63 V, 100 C; setup at least +15 ps | +70.6 ps (slot 3 register to crossbar port 4), routed and extracted, 5% OCV |
-| Core clock, 800 MHz grade | 1.25 ns; setup at least +150 ps | +205.5 ps on the same layout |
-| Hub clock | 1.0 GHz at SS | at least +70.6 ps (the worst path of both clocks is on `core_clk`) |
-| Hold, every mode and corner | at least +10 ps at FF | +12.0 ps at FF in both modes and grades; +21.4 ps at TT and +32.2 ps at SS in `func` |
-| Scan shift | 100 MHz | +408.6 ps setup at SS; all eight chains shift on the final netlist (`make check-scan`) |
-| Hold and delay cells | at most 1,500 by the census | 1,283 (`make hold-census`); none on output ports |
+| Core clock, 900 MHz grade | 1.111 ns at SS, 0.63 V, 100 C; setup at least +15 ps | +43.1 ps (crossbar port 4 select to its register), routed and extracted, 5% OCV |
+| Core clock, 800 MHz grade | 1.25 ns; setup at least +150 ps | +178.0 ps on the same layout |
+| Hub clock | 1.0 GHz at SS | at least +43.1 ps (the worst path of both clocks is on `core_clk`) |
+| Hold, every mode and corner | at least +10 ps at FF | +10.35 ps at FF in both modes and grades; +20.2 ps at TT and +30.5 ps at SS |
+| Scan shift | 100 MHz | +348.2 ps setup at SS |
+| Clock slew | 60 ps at TT in both modes and grades | 25.9 ps at the worst register clock pin (sign-off's clocks check) |
 | Throughput | 1,536 + 131,072 / LANES cycles a wordline | 2,048 cycles at LANES 256, at 1.25 and at 1.111 ns |
-| Size | about 50,000 instances | 43,603 cells synthesized at 1.111 ns, 58,789 placed with the tree and repairs |
-| Outline | fixed at the first RTL freeze | 348.408 x 174.420 um (60,769 um2), starting utilization 46.4% (the plan's figure, `make check-utilization`) |
-| Pins | release 1.2's order and shapes on the north edge | equal on the floorplan and the final DEF (`make check-pin-shapes`) |
-| LEF abstract | equal to release 1.2's or explained | equal in size, pins and obstructions (`make check-handoff-abstract-release`) |
-| Port skew | sign-off's bar | 19.5 ps at SS (at most 55.6 ps at 900 MHz) |
-| Clock slew at registers | 60 ps at TT | 66.5 ps at two pins of one leaf: **open** |
-| SLVT share | at most 32% of cells | 1.7% of the final netlist |
-| Signal layers | M2 to M7 | no wire above M7; 1,116,991 GDS shapes, none above M7 |
-| Grid tracks | M6 at most 20%, M7 at most 25% | 14.4% of M6, 22.0% of M7 (`make check-grid-tracks`) |
-| Static IR drop, sign-off | 3% per rail at each grade, 2.7% the aim at 900 MHz | 1.20% VDD, 1.49% VSS at 900 MHz; 1.07% and 1.33% at 800 MHz; estimate, macros typical-only |
-| Drop with the top's feed rows | at most 21 mV per rail at 900 MHz power | 17.2 mV VDD, 18.2 mV VSS (`make ir-feed-pitch`); feed spacings up to 65 um stay within 21 mV |
-| Drop fed at the strap ends | 3% per rail | 58.7 mV VDD, 63.2 mV VSS at 900 MHz power: **fails** (`make check-ir-edge`) |
+| Size | about 50,000 instances | 43,603 cells synthesized at 1.111 ns, 59,878 placed with the trees and repairs |
+| Outline | fixed at the first RTL freeze | 348.408 x 174.420 um (60,769 um2), starting utilization 46.4% |
+| Port skew | sign-off's bar | 19.3 ps at SS |
+| Static IR drop, sign-off | 3% per rail at each grade | 1.20% VDD, 1.49% VSS at 900 MHz; 1.07% and 1.33% at 800 MHz; estimate, macros typical-only |
 | Routing, DRC and LVS | no violation | 0 router violations, DRC deck passes (no class beyond a stock block's), LVS clean |
-| Power | for information | 283.6 mW at 900 MHz and 253.7 mW at 800 MHz on the workload at TT, estimate |
+| Power | for information | 284.8 mW at 900 MHz and 254.8 mW at 800 MHz on the workload at TT, estimate |
 | Coverage | 90% of lines and branches | 100% / 100% |
-| Mutants | 85% of the draw, 70% in control logic | 28 of 30, 20 of 20; 24 of 24 drawn in the lines that differ from release 1.1 (`make table-mutants`, run mut-1) |
+| Mutants | 85% of the draw, 70% in control logic | 28 of 30, 20 of 20 |
 | Equivalence | netlist equal to RTL | proved, synthesized and final netlists (sign-off's equiv and rtl) |
 | Error-flag bound | 80 core cycles | 79 at its worst at both grades |
-| Models | `make model` within five minutes | 4 min 52 s serially, every weakened design failing on its invariant |
-| Hand-off views | LEF, timing model per corner for both grades, SDC per grade, mode and corner | written by `make handoff`; the model is within 4.1 ps of flat timing at SS, TT and FF at both grades for every port but `scan_in[7]`, 11.9 ps off at SS against 8 ps: **open** (`runs/release_2_0.rst`) |
+| Routability | each of the three global routes passes without overflow let through, at most 50 gcell edges over adjusted capacity, each with a free track | placement stage: 2,227 edges, overflow let through, 4 edges without a free track; after the tree: overflow let through (`make check-groute-place`, `make check-groute-route`): **open** |
+| M6 crossings of the central channel | each pin band within 90% of its free tracks | 1,912 west and 2,085 east against a need of 1,584; south read band 460 and 468 against 443 (`make check-m6-budget`): **open** |
+| Second detailed route | recorded at another thread count | 0 violations at four threads, DEF byte-identical to three threads (run route-4t) |
 
 ## Building and testing
 
