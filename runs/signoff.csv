@@ -2,34 +2,34 @@ name,figure,value
 heulandite,bench_error_flag_cycles,79
 heulandite,bench_lanes,256
 heulandite,bench_wordline_cycles,2048
-heulandite,cell_area_um2,9138.18
+heulandite,cell_area_um2,9256.52
 heulandite,core_area_um2,60581.2
 heulandite,die_area_um2,60769.3
 heulandite,excepted_endpoints,112
 heulandite,exceptions,34
-heulandite,hold_slack_ns,0.011988
+heulandite,hold_slack_ns,0.01035
 heulandite,max_delays_ns,1
 heulandite,period_ns,1.25
-heulandite,power_mw,253.653
-heulandite,setup_slack_ns,0.205544
+heulandite,power_mw,254.772
+heulandite,setup_slack_ns,0.17795
 heulandite,synth_cells,43603
 heulandite,timed_endpoints,55466
-heulandite,wire_length_um,1.12142e+06
+heulandite,wire_length_um,1.12589e+06
 heulandite,wordline_cycles_excess,0
 heulandite_f900,bench_error_flag_cycles,79
 heulandite_f900,bench_lanes,256
 heulandite_f900,bench_wordline_cycles,2048
-heulandite_f900,cell_area_um2,9138.18
+heulandite_f900,cell_area_um2,9256.52
 heulandite_f900,core_area_um2,60581.2
 heulandite_f900,die_area_um2,60769.3
 heulandite_f900,excepted_endpoints,112
 heulandite_f900,exceptions,34
-heulandite_f900,hold_slack_ns,0.011988
+heulandite_f900,hold_slack_ns,0.01035
 heulandite_f900,max_delays_ns,1
 heulandite_f900,period_ns,1.111
-heulandite_f900,power_mw,283.554
-heulandite_f900,setup_slack_ns,0.070644
+heulandite_f900,power_mw,284.811
+heulandite_f900,setup_slack_ns,0.04305
 heulandite_f900,synth_cells,43603
 heulandite_f900,timed_endpoints,55466
-heulandite_f900,wire_length_um,1.12142e+06
+heulandite_f900,wire_length_um,1.12589e+06
 heulandite_f900,wordline_cycles_excess,0
