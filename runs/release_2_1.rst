@@ -74,5 +74,22 @@ Scan shift on the final netlist                   PASS, 8 chains
 Grid tracks                                       PASS
 Four-state reset, RTL and netlist                 PASS
 GDS layers                                        1,123,048 shapes on 40 layers, none above M7
+SLVT share of the final netlist                   1.5% (at most 32%)
+Grid tracks                                       M6 14.4%, M7 22.0% (20% and 25% allowed)
 Edge-fed drop at 900 MHz power                    FAIL as listed: 58.7 / 63.8 mV against 21 mV
+Feed rows at 58 and 116 um, 900 MHz power         PASS: 16.4 / 18.3 mV; spacings up to 65 um
+Placement-stage global route                      FAIL as listed: 2,227 edges over, overflow
+                                                  let through, 4 edges without a free track
+Global routes after the tree                      FAIL as listed: 2,261 and 4,128 edges over,
+                                                  overflow let through
+M6 crossings per band                             FAIL as listed: south read band 460 and 468
+                                                  against 443
+Scan port buffers                                 PASS: 17 within 5 um, farthest 4.84 um
+Pins of the floorplan against release 1.2's       PASS: order, shapes and places equal
+Hand-off LEF against the final DEF                PASS
+Pin order of the hand-off views                   PASS
+Hand-off model against flat timing                PASS: largest difference 1.1 ps at SS
 ================================================  ===========================================
+
+Every check with a bad input failed it as it must. The routability checks fail for the cause
+given in ``runs/placement_f900_2.rst`` and stand in ``signoff/pending``.

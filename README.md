@@ -73,6 +73,13 @@ figure comes first.
 | Outline | fixed at the first RTL freeze | 348.408 x 174.420 um (60,769 um2), starting utilization 46.4% |
 | Port skew | sign-off's bar | 19.3 ps at SS |
 | Static IR drop, sign-off | 3% per rail at each grade | 1.20% VDD, 1.49% VSS at 900 MHz; 1.07% and 1.33% at 800 MHz; estimate, macros typical-only |
+| SLVT share | at most 32% of cells | 1.5% of the final netlist |
+| Signal layers | M2 to M7 | no wire above M7; 1,123,048 GDS shapes, none above M7 (`make check-gds-layers`) |
+| Grid tracks | M6 at most 20%, M7 at most 25% | 14.4% of M6, 22.0% of M7 (`make check-grid-tracks`) |
+| Drop with the top's feed rows | at most 21 mV per rail at 900 MHz power | 16.4 mV VDD, 18.3 mV VSS (`make ir-feed-pitch`); feed spacings up to 65 um stay within 21 mV |
+| Drop fed at the strap ends | 3% per rail | 58.7 mV VDD, 63.8 mV VSS at 900 MHz power: **fails** (`make check-ir-edge`) |
+| Scan chains | every chain shifts; scan port buffers at their pins | 8 chains shift on the final netlist (`make check-scan`); every scan port's first cell within 4.84 um of its pin (`make check-scan-buffers`) |
+| Hand-off model | within 8 ps of flat timing at every port | within 1.1 ps at SS at both grades and in shift (`make check-handoff-timing`) |
 | Routing, DRC and LVS | no violation | 0 router violations, DRC deck passes (no class beyond a stock block's), LVS clean |
 | Power | for information | 284.8 mW at 900 MHz and 254.8 mW at 800 MHz on the workload at TT, estimate |
 | Coverage | 90% of lines and branches | 100% / 100% |
