@@ -17,7 +17,13 @@ Run                                                         Verdict
 ==========================================================  ===================================
 ``signoff/heulandite.toml`` (800 MHz), ``--record``         SIGNOFF PASS, 28 checks passed
 ``signoff/heulandite_f900.toml`` (900 MHz), ``--record``    SIGNOFF PASS, 28 checks passed
+``signoff/heulandite_f900.toml`` (900 MHz), ``--release``   SIGNOFF PASS, 29 checks passed
+``signoff/heulandite.toml`` (800 MHz), ``--release``        SIGNOFF PASS, 29 checks passed
 ==========================================================  ===================================
+
+The release runs judge the record as well (29 checks), and nothing is open in sign-off's own
+pending items, so they pass where the recording runs passed. They took 33 and 38 minutes on the
+same build, beside the project's checks.
 
 Both ran in both modes at SS, TT and FF. Lines from the reports::
 
@@ -91,5 +97,6 @@ Pin order of the hand-off views                   PASS
 Hand-off model against flat timing                PASS: largest difference 1.1 ps at SS
 ================================================  ===========================================
 
-Every check with a bad input failed it as it must. The routability checks fail for the cause
+Every fault target that had run when this was written failed its bad input as it must. The
+routability checks fail for the cause
 given in ``runs/placement_f900_2.rst`` and stand in ``signoff/pending``.

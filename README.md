@@ -39,7 +39,7 @@ with the machine's tools; each commit holds its own scripts and configurations.
 | 2.1 | 242168f | release 2.0 with clock trees built to the slew limit and scan port buffers at their pins | release-2.1 |
 
 What is signed off: both configurations give **SIGNOFF PASS** (28 checks each, in both modes and
-at SS, TT and FF). What stays open is the routability of the layout, which the project's own
+at SS, TT and FF), and **SIGNOFF PASS with `--release`** (29 checks each, the record among them). What stays open is the routability of the layout, which the project's own
 checks judge and `make signoff` fails on (`signoff/pending`): the placement-stage global route
 leaves 2,227 gcell edges over the router's adjusted capacity against 50, the global routes
 after the tree let their overflow through, and the south read band carries 460 and 468 M6
