@@ -95,7 +95,19 @@ Pins of the floorplan against release 1.2's       PASS: order, shapes and places
 Hand-off LEF against the final DEF                PASS
 Pin order of the hand-off views                   PASS
 Hand-off model against flat timing                PASS: largest difference 1.1 ps at SS
+SDC views against the own constraints             PASS: every endpoint within 0.1 ps in func at
+                                                  both grades and shift, at SS, TT and FF
+Abstract in a top-level session                   PASS: every port routed, no router violation,
+                                                  every supply strap joined
+Hold census                                       924 cells (at most 1,500)
+Deadlock-flag bench                               PASS
 ================================================  ===========================================
+
+The census counts 258 delay cells on the hub stream inputs placed with the port buffers, 21 more
+on input ports, 347 on register-to-register paths, 76 on scan hops inside a clock-gate branch, 88
+on hops between branches, 24 at macro pins and 110 others, most of them on egress outputs
+(``m_axis_tuser`` and ``m_axis_tdata``), where release 2.0 had none; the egress output hold at
+FF is +56.7 ps at sign-off.
 
 Every fault target that had run when this was written failed its bad input as it must. The
 routability checks fail for the cause

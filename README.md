@@ -79,6 +79,9 @@ figure comes first.
 | Drop with the top's feed rows | at most 21 mV per rail at 900 MHz power | 16.4 mV VDD, 18.3 mV VSS (`make ir-feed-pitch`); feed spacings up to 65 um stay within 21 mV |
 | Drop fed at the strap ends | 3% per rail | 58.7 mV VDD, 63.8 mV VSS at 900 MHz power: **fails** (`make check-ir-edge`) |
 | Scan chains | every chain shifts; scan port buffers at their pins | 8 chains shift on the final netlist (`make check-scan`); every scan port's first cell within 4.84 um of its pin (`make check-scan-buffers`) |
+| Hold and delay cells | at most 1,500 by the census | 924 (`make hold-census`) |
+| SDC views | equal to the own constraints | every endpoint within 0.1 ps in both grades and modes at SS, TT and FF (`make check-handoff-sdc`) |
+| Abstract in a top-level session | every port and strap joined | 577 ports routed with no violation, 218 straps joined (`make check-abstract-top`) |
 | Hand-off model | within 8 ps of flat timing at every port | within 1.1 ps at SS at both grades and in shift (`make check-handoff-timing`) |
 | Routing, DRC and LVS | no violation | 0 router violations, DRC deck passes (no class beyond a stock block's), LVS clean |
 | Power | for information | 284.8 mW at 900 MHz and 254.8 mW at 800 MHz on the workload at TT, estimate |
