@@ -20,11 +20,11 @@ own. The port behaviour is in Heulandite-PCR interface. Release 1.2 behaves
 at its ports as release 2.1 does at 800 MHz, so firmware written for release
 1.2 needs no change at either grade.
 
-Sign-off on the final layout gives SIGNOFF OPEN at both grades (run release-2.0): every check
-passes but the clock slew of two register pins of one leaf, 66.5 ps against 60 ps at TT,
-which stands open, so release 2.0 is not signed off. One of our own checks, the drop of a grid fed
-only at the strap ends, fails as in every earlier release
-(see Power feed).
+Sign-off on the final layout gives SIGNOFF PASS at both grades, also with
+``--release`` (run release-2.1). One of our own checks, the drop of a grid fed
+only at the strap ends, fails as in every earlier release (see Power feed), and
+the routability checks of the layout fail as the README lists; neither changes
+what the top receives.
 
 Hand-off views
 --------------
@@ -360,8 +360,9 @@ the layout of run release-1.1 every endpoint agreed to 0.00 ps in both modes
 at SS, TT and FF. On the final layout of run release-2.1 the check passes
 at SS: every endpoint agrees to 0.00 ps under the 800 MHz and 900 MHz
 ``func`` views (27,763 endpoints each) and the ``shift`` view (39,255), with
-30 endpoints untimed for setup and 57 for hold under either SDC. At TT and
-FF the check has not yet been run on this layout.
+30 endpoints untimed for setup and 57 for hold under either SDC. ``make
+signoff`` of run release-2.1 ran it at SS, TT and FF, and every endpoint lies
+within 0.1 ps in both grades and modes.
 
 Ports
 -----
@@ -608,8 +609,8 @@ It copies the technology LEF, the KLayout technology and layer files, the RC
 settings and the track definitions, and drops only whole layers, the vias
 and via rules that touch them and the lines that name them.
 ``make check-gds-layers`` finds no shape above M7 in the routed GDS. On the
-final layout of release 2.0 it reads 1,116,991 shapes on 40 layers, none above M7
-(run release-2.0).
+final layout of release 2.1 it reads 1,123,048 shapes on 40 layers, none above M7
+(run release-2.1).
 
 Power feed
 ----------
@@ -643,12 +644,12 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
    * - Along the full length of every strap (sign-off)
      - 8.41 mV (1.20%)
      - 10.4 mV (1.49%)
-     - release-2.0
+     - release-2.1
    * - At the strap ends and rows at 58 and 116 um from the south edge
        (``make ir-feed-pitch``), final layout
-     - 17.2 mV
-     - 18.2 mV
-     - release-2.0
+     - 16.4 mV
+     - 18.3 mV
+     - release-2.1
    * - The same, at global route
      - 19.5 mV
      - 18.1 mV
@@ -656,8 +657,8 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
    * - Only at the north and south strap ends (``make check-ir-edge``),
        final layout
      - 58.7 mV
-     - 63.2 mV
-     - release-2.0
+     - 63.8 mV
+     - release-2.1
    * - The same, at global route
      - 53.5 mV
      - 61.4 mV
@@ -677,10 +678,10 @@ as failing, as in release 1.2.
 
 The feed rows at 58 and 116 um from the south edge, with the strap ends,
 remain the drop-in feed. A top built to release 1.2's notes already feeds
-the block there and needs no change for release 2.0. At global route every
+the block there and needs no change for release 2.1. At global route every
 feed spacing up to 68 um on ``VDD`` and 65 um on ``VSS`` keeps the block
 within 21 mV at 900 MHz power (run grid-g1). On the final layout the largest
-such spacing is 65 um on both rails (run release-2.0). A top that feeds the straps
+such spacing is 69 um on ``VDD`` and 65 um on ``VSS`` (run release-2.1). A top that feeds the straps
 farther apart must budget the larger drop. The block's 3% is counted from
 its feed points, and the chip's own drop up to them adds to it.
 
@@ -691,6 +692,6 @@ The kit's SRAM and register file views are typical only, and the same view
 stands at SS, TT and FF, with twice the cells' derate. Every figure that
 rests on them is an estimate: the slack of paths into and out of the
 macros, in the flat timing and in the timing model, the block's power on the
-workload at TT (253.7 mW at 800 MHz and
-283.6 mW at 900 MHz, run release-2.0) and every drop above. The macros
+workload at TT (254.8 mW at 800 MHz and
+284.8 mW at 900 MHz, run release-2.1) and every drop above. The macros
 have no layout in the kit, so the GDS holds them as empty cells.
