@@ -109,6 +109,8 @@ on hops between branches, 24 at macro pins and 110 others, most of them on egres
 (``m_axis_tuser`` and ``m_axis_tdata``), where release 2.0 had none; the egress output hold at
 FF is +56.7 ps at sign-off.
 
-Every fault target that had run when this was written failed its bad input as it must. The
-routability checks fail for the cause
+``make signoff`` ran 197 minutes and ended failing on exactly four of the project's checks,
+``check-ir-edge``, ``check-groute-place``, ``check-m6-budget`` and ``check-groute-route``, the
+items listed in ``signoff/pending``; every other check passed, and every fault target failed its
+bad input as it must. The routability checks fail for the cause
 given in ``runs/placement_f900_2.rst`` and stand in ``signoff/pending``.

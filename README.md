@@ -24,7 +24,8 @@ core clock (`core_clk` at 1.111 ns) and signed off at both speed grades, 800 MHz
 top in place of release 2.0.
 
 Its figures come from run release-2.1, `make signoff SIGNOFF_ARGS=--record` on a clean clone of
-commit 242168f with the build folder started empty (`runs/release_2_1.rst`). Later commits change
+commit 242168f with the build folder started empty (`runs/release_2_1.rst`). It ran 197 minutes
+and failed only on the four own checks listed in `signoff/pending`. Later commits change
 documents and run records only.
 
 Earlier releases and how to rebuild them: check out the commit and run `make signoff` there,
@@ -109,16 +110,18 @@ configuration and lock, design and bench on the 900 MHz one, synthesis at 1.111 
 checks, the layout through placement at the 900 MHz constraints, the pins against release 1.2's,
 equivalence of the placed netlist, sign-off's early checks of both grades on the placed DEF,
 and the project's floorplan, scan, reset, grid and fault checks. It passed on clean clones of
-commit 4be3b35 (23 minutes) and 4506ed4 (22 minutes), on cores shared with the release runs.
+commit b4cc317 (17 minutes) and a487fdb (25 minutes, on cores shared with the release run).
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off at both grades, then the
 project's own checks: SLVT share, floorplan, scan shift, grid tracks, four-state reset, GDS
 layers, the edge-fed drop, the drop with the top's feed rows (`make ir-feed-pitch`), the pins
 and abstract against release 1.2's, the hand-off views with their checks at both grades, the
-abstract in a top-level session, the hold census and the deadlock-flag bench, each check with
-its bad input where it has one. The flow runs the tree and routing stages on 3 threads and the
-ECO round on 8, the counts that routed the layout clean; the router's results follow the thread
-count. `make handoff` alone writes the hand-off views into `build/handoff/`. `make model` runs
+abstract in a top-level session, the hold census, the deadlock-flag bench, the scan port
+buffers, the routability of the three global routes and the M6 crossings per band (with the
+count by unit and the congestion map), each check with its bad input where it has one. CI runs
+the routability and M6 budget checks only on their bad inputs, because the released layout fails
+them (`signoff/pending`). The flow runs the tree and routing stages on 3 threads and the ECO round
+on 8; detailed routing of the release's global route gave the same DEF at 4 threads. `make handoff` alone writes the hand-off views into `build/handoff/`. `make model` runs
 the Murphi models and their weakened designs (outside CI, 5 minutes), and `make table-mutants`
 the mutants drawn in the RTL lines that differ from release 1.1 (outside CI, 2 hours).
 
