@@ -44,6 +44,7 @@ include tools/tools.mk
 -include flow/congestion.mk
 -include tb/bench.mk
 -include tb/table_mutants.mk
+-include eco/eco2/eco2.mk
 
 # Synthesis
 

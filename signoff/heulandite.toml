@@ -1,4 +1,4 @@
-include = ["signoff/heulandite.limits.toml", "signoff/layout.toml"]
+include = ["signoff/heulandite.limits.toml", "signoff/layout.toml", "signoff/common.toml"]
 design = "design.json"
 
 # Modes

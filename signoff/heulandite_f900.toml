@@ -1,4 +1,4 @@
-include = ["signoff/heulandite_f900.limits.toml", "signoff/layout.toml"]
+include = ["signoff/heulandite_f900.limits.toml", "signoff/layout.toml", "signoff/common.toml"]
 design = "designs/heulandite_f900.json"
 
 # Modes
