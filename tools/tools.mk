@@ -88,3 +88,40 @@ simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) $(addprefix -f ,$(1)) --top 
 
 # A netlist runs on the kit's cell models with their timing paths and checks off.
 simulate_gates = $(SIM_TOOL) sim --threads $(SIM_THREADS) -nospecify $(addprefix -f ,$(1)) --top $(2) > $(3) 2>&1
+
+# Equivalence of two netlists, register by register, for an ECO: the difference between the base's
+# netlist and a patched one, and the ECO's netlist against the patched one. Registers are paired one to
+# one, so each register's next state is a compare point of its own, and spare flops that nothing reads
+# are let off. The macros' boxes come from a reference of the RTL. The checker exits 0 for equal and 1
+# for a difference it has shown; anything else is no answer.
+# $(1): golden netlist, $(2): candidate netlist, $(3): folder (no link in its path), $(4): RTL files
+define eqcheck_netlists
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	$(SYNTH_RUN) $(SYNTH_TOOL) ref --top heulandite --threads 4 --remove-port scan_out \
+	  $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.txt)) -o $(3)/in/ref.v $(4) \
+	  > $(3)/ref.log 2>&1 || { tail -30 $(3)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_ports.py scan_out $(1) $(3)/in/golden.v
+	$(PYTHON) scripts/drop_ports.py scan_out $(2) $(3)/in/candidate.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/candidate.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'heulandite'"; \
+	  echo "verilog_design2_top: 'heulandite'"; \
+	  echo "liberty_files: [$$(sed 's/.*/'"'"'&'"'"'/' $(SYNTH_DIR)/libraries.txt | paste -sd, -)]"; \
+	  echo "registers: paired"; \
+	  echo "unread: spare"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'hub_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "max_reported_differences: 64"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(3)/job.yaml
+	status=0; cd $(3) && $(SYNTH_RUN) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  echo $$status > $(3)/status; tail -3 $(3)/run.log; \
+	  if [ $$status -gt 1 ]; then echo "equivalence: exit $$status, no answer"; exit 1; fi
+endef
