@@ -17,6 +17,10 @@ HOLD_AIM_GROUTE ?= 14
 HOLD_AIM_ECO ?= 12
 export HOLD_AIM_GROUTE HOLD_AIM_ECO
 
+ECO_DEF := $(LAYOUT_DIR)/9_eco.def
+SPARES_EDITED_DEF := $(LAYOUT_DIR)/10_spares_edit.def
+SPARES_SCRATCH_DEF := $(LAYOUT_DIR)/10_spares_scratch.def
+SPARES_SPLICED_DEF := $(LAYOUT_DIR)/10_spares.def
 FINAL_DEF := $(LAYOUT_DIR)/heulandite.def
 FINAL_NETLIST := $(LAYOUT_DIR)/heulandite.v
 FINAL_GDS := $(LAYOUT_DIR)/heulandite.gds
@@ -50,10 +54,28 @@ $(GROUTE_DEF): flow/route.tcl flow/route_settings.tcl $(CTS_DEF)
 $(ROUTED_DEF): flow/route.tcl $(GROUTE_DEF)
 	$(call route_stage,flow/route.tcl,$(GROUTE_DEF),8_route,ROUTE_STEP=detailed)
 
-$(FINAL_DEF): flow/eco.tcl $(ROUTED_DEF)
+$(ECO_DEF): flow/eco.tcl $(ROUTED_DEF)
 	$(call route_stage,flow/eco.tcl,$(ROUTED_DEF),9_eco,LAYOUT_THREADS=$(ECO_THREADS))
 
-$(FINAL_NETLIST): $(FINAL_DEF)
+# Spare cells on free sites of the routed block, every other cell where it was. Only their tie nets
+# and the leaf nets that gained a spare flop are routed, with every other wire held, and spliced in.
+$(SPARES_EDITED_DEF): flow/spares.tcl $(ECO_DEF)
+	$(call route_stage,flow/spares.tcl,$(ECO_DEF),10_spares_edit)
+
+$(SPARES_SCRATCH_DEF): flow/held_route.tcl $(SPARES_EDITED_DEF)
+	$(call route_stage,flow/held_route.tcl,$(SPARES_EDITED_DEF),10_spares_route,HELD_ROUTE_NETS=$(LAYOUT_DIR)/10_spares_nets.txt \
+	  HELD_ROUTE_LAYERS=M2-M7 HELD_ROUTE_OUT=$@)
+
+$(SPARES_SPLICED_DEF): scripts/splice_def.py $(SPARES_SCRATCH_DEF)
+	$(PYTHON) scripts/splice_def.py --edited $(SPARES_EDITED_DEF) --routed $(SPARES_SCRATCH_DEF) \
+	  --nets $(LAYOUT_DIR)/10_spares_nets.txt --tech $(LAYOUT_PLATFORM)/$(TECH_LEF) --out $@.tmp \
+	  | tee $(LAYOUT_DIR)/logs/10_spares_splice.log
+	mv $@.tmp $@
+
+$(FINAL_DEF): flow/held_finish.tcl $(SPARES_SPLICED_DEF)
+	$(call route_stage,flow/held_finish.tcl,$(SPARES_SPLICED_DEF),11_finish,HELD_STAGE=heulandite)
+
+$(FINAL_NETLIST) $(LAYOUT_DIR)/heulandite.spef: $(FINAL_DEF)
 
 $(LAYOUT_DIR)/reports/heulandite.clocks.txt: flow/clock_report.tcl $(FINAL_DEF)
 	$(call clock_report,$(FINAL_DEF),$@)
@@ -69,13 +91,14 @@ $(FINAL_GDS): flow/stream_gds.py $(FINAL_DEF)
 
 cts: $(CTS_DEF) $(LAYOUT_DIR)/reports/6_cts.clocks.txt
 route: $(ROUTED_DEF)
-eco: $(FINAL_DEF)
+eco: $(ECO_DEF)
+spares: $(FINAL_DEF)
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT_DIR)/reports/heulandite.clocks.txt
 
 # Everything that a whole sign-off run reads, rebuilt from the checkout
 signoff-run: synth check-bad-inputs final
 
-.PHONY: cts route eco final signoff-run
+.PHONY: cts route eco spares final signoff-run
 
 # picture of the routed block, offscreen from the final DEF
 final-picture: $(FINAL_DEF)
