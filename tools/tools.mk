@@ -91,9 +91,10 @@ simulate_gates = $(SIM_TOOL) sim --threads $(SIM_THREADS) -nospecify $(addprefix
 
 # Equivalence of two netlists, register by register, for an ECO: the difference between the base's
 # netlist and a patched one, and the ECO's netlist against the patched one. Registers are paired one to
-# one, so each register's next state is a compare point of its own, and spare flops that nothing reads
-# are let off. The macros' boxes come from a reference of the RTL. The checker exits 0 for equal and 1
-# for a difference it has shown; anything else is no answer.
+# one, so each register's next state is a compare point of its own. Spare flops that nothing reads are
+# taken off the candidate's copy, since paired registers leave no room for one-sided ones. The macros'
+# boxes come from a reference of the RTL. The checker exits 0 for equal and 1 for a difference it has
+# shown; anything else is no answer.
 # $(1): golden netlist, $(2): candidate netlist, $(3): folder (no link in its path), $(4): RTL files
 define eqcheck_netlists
 	rm -rf $(3)
@@ -102,7 +103,8 @@ define eqcheck_netlists
 	  $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.txt)) -o $(3)/in/ref.v $(4) \
 	  > $(3)/ref.log 2>&1 || { tail -30 $(3)/ref.log; exit 1; }
 	$(PYTHON) scripts/drop_ports.py scan_out $(1) $(3)/in/golden.v
-	$(PYTHON) scripts/drop_ports.py scan_out $(2) $(3)/in/candidate.v
+	$(PYTHON) scripts/drop_ports.py scan_out $(2) $(3)/in/candidate_ports.v
+	$(PYTHON) scripts/drop_spare_flops.py $(3)/in/candidate_ports.v $(3)/in/candidate.v
 	{ echo "input_paths:"; \
 	  echo "  - ['in/golden.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/candidate.v', 'in/ref.v.boxes']"; \
@@ -110,7 +112,6 @@ define eqcheck_netlists
 	  echo "verilog_design2_top: 'heulandite'"; \
 	  echo "liberty_files: [$$(sed 's/.*/'"'"'&'"'"'/' $(SYNTH_DIR)/libraries.txt | paste -sd, -)]"; \
 	  echo "registers: paired"; \
-	  echo "unread: spare"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'hub_clk']"; \
