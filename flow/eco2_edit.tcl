@@ -50,7 +50,7 @@ set constant_cells {
 
 proc center {inst} {
     set box [$inst getBBox]
-    return [list [expr {($box xMin + $box xMax) / 2.0 / $::dbu}] [expr {($box yMin + $box yMax) / 2.0 / $::dbu}]]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
 # a spare whose output drives nothing

@@ -2,6 +2,7 @@
 """Splice routes into a DEF: take the listed nets' routes from a scratch DEF, and cut the dead
 branches off nets that lost pins, keeping the rest of their wiring as it was."""
 import argparse
+import math
 import re
 import sys
 
@@ -15,7 +16,7 @@ def fail(message):
 
 def read_tech(path):
     """Layer widths (DEF units) and the two metals of each via, from the technology LEF."""
-    widths, vias, units = {}, {}, 1000
+    widths, vias, areas, units = {}, {}, {}, 1000
     layer = via = layer_of_via = None
     for line in open(path):
         words = line.split()
@@ -25,9 +26,10 @@ def read_tech(path):
             units = int(words[2])
         elif words[0] == "LAYER" and len(words) == 2 and via is None:
             layer = words[1]
-        elif words[0] == "WIDTH" and layer:
+        elif words[0] == "WIDTH" and layer and layer not in widths:
             widths[layer] = round(float(words[1]) * units)
-            layer = None
+        elif words[0] == "AREA" and layer:
+            areas[layer] = float(words[1]) * units * units
         elif words[0] == "VIA" and len(words) >= 2:
             via = words[1]
             vias[via] = []
@@ -38,7 +40,9 @@ def read_tech(path):
             vias[via].append((layer_of_via, box))
         elif via and words[0] == "END" and words[1:2] == [via]:
             via = None
-    return widths, {name: metals for name, metals in vias.items() if len(metals) == 2}
+    for layer in widths:
+        areas.setdefault(layer, 0.0)
+    return widths, {name: metals for name, metals in vias.items() if len(metals) == 2}, areas
 
 
 def via_shapes(metals, x, y):
@@ -136,7 +140,48 @@ def shared_layers(first, second):
     return {one[1] for one in first for other in second if one[1] == other[1] and touches(one[2], other[2])}
 
 
-def prune(name, statements, pins, widths, vias):
+def trim(statement, shapes, others, widths, areas):
+    """A straight wire cut back to the span between its outermost contacts with the other shapes."""
+    match = re.fullmatch(r"(M\d+) \( (\d+) (\d+) \) \( (\S+) (\S+) \)", statement.strip())
+    if not match:
+        return statement
+    layer, x1, y1 = match.group(1), int(match.group(2)), int(match.group(3))
+    x2 = x1 if match.group(4) == "*" else int(match.group(4))
+    y2 = y1 if match.group(5) == "*" else int(match.group(5))
+    horizontal = y1 == y2
+    box = shapes[0][2]
+    start, end = sorted((x1, x2) if horizontal else (y1, y2))
+
+    # each contact counts at the other shape's centre, held to the wire's own span
+    contacts = []
+    for other in others:
+        if other[1] == layer and touches(box, other[2]):
+            centre = (other[2][0] + other[2][2]) // 2 if horizontal else (other[2][1] + other[2][3]) // 2
+            contacts.append(min(max(centre, start), end))
+    if not contacts:
+        return statement
+    low, high = min(contacts), max(contacts)
+    if (low, high) == (start, end):
+        return statement
+
+    # Too short a wire for the layer's minimum area becomes a patch of that area, as the router's own.
+    width = widths[layer]
+    length = math.ceil(areas[layer] / width)
+    if high - low + width < length:
+        middle = (low + high) // 2
+        half_length, half_width = (length + 1) // 2, width // 2
+        if horizontal:
+            return f"{layer} ( {middle} {y1} ) RECT ( {-half_length} {-half_width} {half_length} {half_width} )"
+        return f"{layer} ( {x1} {middle} ) RECT ( {-half_width} {-half_length} {half_width} {half_length} )"
+    if (low, high) == (start, end):
+        return statement
+    start, end = low, high
+    if horizontal:
+        return f"{layer} ( {start} {y1} ) ( {end} * )"
+    return f"{layer} ( {x1} {start} ) ( * {end} )"
+
+
+def prune(name, statements, pins, widths, vias, areas):
     """Cut the branches that led to the pins a net lost: from each lost pin, drop shapes back to the
     first junction or remaining pin. Every other shape, min-area patches too, stays."""
     shapes = [parse_statement(statement, widths, vias) for statement in statements]
@@ -175,6 +220,25 @@ def prune(name, statements, pins, widths, vias):
         if index in kept and dead(index):
             kept.discard(index)
             stack.extend(neighbours[index] & kept)
+
+    # A wire that ran on past the junction where a cut branch left it is cut back to its last contact.
+    statements = list(statements)
+    cut = set(range(count)) - kept
+    for index in sorted(kept):
+        if neighbours[index] & cut:
+            trimmed = trim(statements[index], shapes[index],
+                           [shape for other in neighbours[index] & kept for shape in shapes[other]]
+                           + [("rect", layer, box) for kind, _, layer, box in pins if kind == "keep"],
+                           widths, areas)
+            if trimmed != statements[index]:
+                statements[index] = trimmed
+                shapes[index] = parse_statement(trimmed, widths, vias)
+    neighbours = [set() for _ in range(count)]
+    for one in sorted(kept):
+        for other in sorted(kept):
+            if one < other and shared_layers(shapes[one], shapes[other]):
+                neighbours[one].add(other)
+                neighbours[other].add(one)
 
     # the wire that is left must join every remaining pin, in one piece
     reached = set()
@@ -217,7 +281,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    widths, vias = read_tech(arguments.tech)
+    widths, vias, areas = read_tech(arguments.tech)
     lines = open(arguments.edited).read().splitlines(keepends=True)
     entries = net_entries(lines)
     replaced = {}
@@ -249,7 +313,7 @@ def main():
             if name not in entries:
                 fail(f"net {name} to prune is missing")
             head, statements = split_entry("".join(lines[slice(*entries[name])]))
-            kept, dropped = prune(name, statements, pins, widths, vias)
+            kept, dropped = prune(name, statements, pins, widths, vias, areas)
             replaced[name] = join_entry(head, kept)
             print(f"splice: {name} keeps {len(kept)} of {len(statements)} routing statements, "
                   f"{dropped} cut with the pins it lost")

@@ -72,6 +72,7 @@ eco2-diff-fault:
 # other wire held, spliced in with the old nets' lost branches cut, then checked and written out.
 ECO2_LAYOUT := $(ECO2_DIR)/layout
 ECO2_EDITED_DEF := $(ECO2_LAYOUT)/10_eco2_edit.def
+ECO2_PRUNED_DEF := $(ECO2_LAYOUT)/10_eco2_pruned.def
 ECO2_SCRATCH_DEF := $(ECO2_LAYOUT)/10_eco2_scratch.def
 ECO2_SPLICED_DEF := $(ECO2_LAYOUT)/10_eco2.def
 ECO2_FINAL_DEF := $(ECO2_LAYOUT)/heulandite.def
@@ -93,14 +94,21 @@ $(ECO2_EDITED_DEF): flow/eco2_edit.tcl $(FINAL_DEF) $(LAYOUT_DIR)/heulandite.spe
 	$(call eco2_stage,flow/eco2_edit.tcl,$(FINAL_DEF),10_eco2_edit,ECO_BASE_SPEF=$(LAYOUT_DIR)/heulandite.spef \
 	  SPARE_REACH_UM=$(SPARE_REACH_UM) LAYOUT_CORNERS=SS)
 
-$(ECO2_SCRATCH_DEF): flow/held_route.tcl $(ECO2_EDITED_DEF)
-	$(call eco2_stage,flow/held_route.tcl,$(ECO2_EDITED_DEF),10_eco2_route,HELD_ROUTE_NETS=$(ECO2_LAYOUT)/10_eco2_nets.txt \
+# The old nets lose the branches to the pins they gave up before routing, so that no held wire
+# shuts the new nets out of those pins.
+$(ECO2_PRUNED_DEF): scripts/splice_def.py $(ECO2_EDITED_DEF)
+	$(PYTHON) scripts/splice_def.py --edited $(ECO2_EDITED_DEF) --prune $(ECO2_LAYOUT)/10_eco2_pins.tsv \
+	  --tech $(LAYOUT_PLATFORM)/$(TECH_LEF) --out $@.tmp | tee $(ECO2_LAYOUT)/logs/10_eco2_prune.log
+	mv $@.tmp $@
+
+$(ECO2_SCRATCH_DEF): flow/held_route.tcl $(ECO2_PRUNED_DEF)
+	$(call eco2_stage,flow/held_route.tcl,$(ECO2_PRUNED_DEF),10_eco2_route,HELD_ROUTE_NETS=$(ECO2_LAYOUT)/10_eco2_nets.txt \
 	  HELD_ROUTE_LAYERS=$(ECO2_ROUTE_LAYERS) HELD_ROUTE_OUT=$@)
 
 $(ECO2_SPLICED_DEF): scripts/splice_def.py $(ECO2_SCRATCH_DEF)
-	$(PYTHON) scripts/splice_def.py --edited $(ECO2_EDITED_DEF) --routed $(ECO2_SCRATCH_DEF) \
-	  --nets $(ECO2_LAYOUT)/10_eco2_nets.txt --prune $(ECO2_LAYOUT)/10_eco2_pins.tsv \
-	  --tech $(LAYOUT_PLATFORM)/$(TECH_LEF) --out $@.tmp | tee $(ECO2_LAYOUT)/logs/10_eco2_splice.log
+	$(PYTHON) scripts/splice_def.py --edited $(ECO2_PRUNED_DEF) --routed $(ECO2_SCRATCH_DEF) \
+	  --nets $(ECO2_LAYOUT)/10_eco2_nets.txt --tech $(LAYOUT_PLATFORM)/$(TECH_LEF) --out $@.tmp \
+	  | tee $(ECO2_LAYOUT)/logs/10_eco2_splice.log
 	mv $@.tmp $@
 
 $(ECO2_FINAL_DEF): flow/held_finish.tcl $(ECO2_SPLICED_DEF)
