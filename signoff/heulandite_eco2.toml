@@ -45,3 +45,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4
+# the gate change moves two gate pins onto two spare outputs: two new nets, and the two nets that lose
+# those pins and keep their base routes less the cut branches
