@@ -247,13 +247,15 @@ signoff: signoff-run
 	for check in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
-# What .ci/run calls: the bench of both grades with coverage and mutants once, synthesis and its
-# own checks, the layout through global placement at the 900 MHz constraints, the pins against
-# release 1.2's, the SLVT share and equivalence of the placed netlist, the early sign-off of both
-# grades, the floorplan check, and the scan, reset and grid checks with their bad inputs.
+# What .ci/run calls: the bench of both grades with coverage and mutants once, ECO 2's patched bench at
+# 800 MHz, synthesis and its own checks, the layout through global placement at the 900 MHz
+# constraints, the pins against release 1.2's, the SLVT share and equivalence of the placed netlist,
+# the early sign-off of both grades, the floorplan check, and the scan, reset and grid checks with
+# their bad inputs.
 ci:
 	$(MAKE) check-tools
 	$(MAKE) signoff-function
+	$(MAKE) eco2-signoff-ci
 	$(MAKE) synth check-bad-inputs
 	$(MAKE) place
 	$(MAKE) check-pin-shapes check-pin-shapes-fault

@@ -39,6 +39,12 @@ eco2-signoff-function: $(ECO2_DESIGN)
 	$(SIGNOFF) run $(ECO2_CONFIG_F900) --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	  --out $(ECO2_DIR)/signoff-function-f900
 
+# What CI runs of the ECO: its lock, design and bench checks at one grade
+eco2-signoff-ci: $(ECO2_DESIGN)
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO2_DIR)/signoff-ci
+
+.PHONY: eco2-signoff-ci
+
 # The patched RTL, synthesized with the release's script and settings
 $(ECO2_SYNTH): $(ECO2_DESIGN) tools/synth.tcl $(FLOW_SDC_FILES)
 	rm -rf $(ECO2_SYNTH_DIR)/stages
