@@ -231,11 +231,26 @@ SIGNOFF_ARGS ?=
 # Checks on the final design that the flow's own make files add, such as those of the hand-off views
 SIGNOFF_MORE_CHECKS ?=
 
-signoff: signoff-run
+# Two configurations run side by side, each on half the cores, with their output in a log of its own.
+# $(1), $(2): configurations
+SIGNOFF_PAIR_JOBS ?= $(shell echo $$(( $(SIGNOFF_JOBS) / 2 )))
+define signoff_pair
+	mkdir -p $(CHECKS_DIR)/signoff
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_ARGS) > $(CHECKS_DIR)/signoff/$(notdir $(basename $(1))).log 2>&1 \
+	  || echo "sign-off command, $(notdir $(1))" >> $(SIGNOFF_FAILED) & \
+	$(SIGNOFF) run $(2) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_ARGS) > $(CHECKS_DIR)/signoff/$(notdir $(basename $(2))).log 2>&1 \
+	  || echo "sign-off command, $(notdir $(2))" >> $(SIGNOFF_FAILED) & \
+	wait
+	tail -n 3 $(CHECKS_DIR)/signoff/$(notdir $(basename $(1))).log $(CHECKS_DIR)/signoff/$(notdir $(basename $(2))).log
+endef
+
+# The base at both grades, then ECO 2 on it at both grades, each pair side by side, then the own checks
+# of the base and of the ECO.
+signoff: signoff-run eco2-final
 	mkdir -p $(CHECKS_DIR)
 	rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo "sign-off command, 800 MHz" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG_F900) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo "sign-off command, 900 MHz" >> $(SIGNOFF_FAILED)
+	$(call signoff_pair,$(SIGNOFF_CONFIG),$(SIGNOFF_CONFIG_F900))
+	$(call signoff_pair,$(ECO2_CONFIG),$(ECO2_CONFIG_F900))
 	$(MAKE) check-slvt SLVT_NETLIST=$(FINAL_NETLIST) || echo check-slvt >> $(SIGNOFF_FAILED)
 	$(MAKE) check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
 	$(MAKE) check-scan SCAN_NETLIST=$(FINAL_NETLIST) || echo check-scan >> $(SIGNOFF_FAILED)
@@ -245,6 +260,7 @@ signoff: signoff-run
 	$(MAKE) check-ir-edge IR_DEF=$(FINAL_DEF) || echo check-ir-edge >> $(SIGNOFF_FAILED)
 	$(MAKE) ir-feed-pitch IR_DEF=$(FINAL_DEF) || echo ir-feed-pitch >> $(SIGNOFF_FAILED)
 	for check in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	$(MAKE) eco2-checks || echo "own checks of ECO 2" >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # What .ci/run calls: the bench of both grades with coverage and mutants once, ECO 2's patched bench at

@@ -190,22 +190,25 @@ check-eco2-gds-layers: $(ECO2_FINAL_GDS) $(LAYOUT_PLATFORM)/$(TECH_LEF)
 
 .PHONY: check-eco2-masks check-eco2-masks-fault check-eco2-views check-eco2-views-fault check-eco2-gds-layers
 
-# Sign-off of the ECO at both grades, then the project's own checks on the ECO's layout, each in
-# folders of its own under build/eco2
+# Sign-off of the ECO, and the project's own checks on its layout, each in folders under build/eco2
 ECO2_FAILED := $(ECO2_CHECKS_DIR)/signoff.failed
-ECO2_PARASITICS := build/signoff/heulandite_f900_eco2/parasitics
+ECO2_PARASITICS := build/signoff/heulandite_eco2/parasitics
 ECO2_HANDOFF_VARS = CHECKS_DIR=$(ECO2_CHECKS_DIR) POWER_DIR=$(ECO2_DIR)/power HANDOFF_DIR=$(ECO2_DIR)/handoff \
   HANDOFF_DEF=$(ECO2_FINAL_DEF) HANDOFF_GDS=$(ECO2_FINAL_GDS) HANDOFF_PARASITICS=$(ECO2_PARASITICS)
 ECO2_MORE_CHECKS := handoff check-handoff-lef check-handoff-pins check-handoff-timing check-handoff-sdc \
   check-eco2-views check-eco2-views-fault
 ECO2_OWN_CHECKS ?= eco2-diff-fault eco2-equivalence check-eco2-masks check-eco2-masks-fault check-eco2-gds-layers
 
+# The sign-off command on the ECO at both grades alone; make signoff runs them beside each other
 eco2-signoff: eco2-final
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(ECO2_CONFIG_F900) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The project's own checks on the ECO's layout, after the base's and the ECO's sign-off runs (the
+# hand-off views read their parasitics)
+eco2-checks: eco2-final
 	mkdir -p $(ECO2_CHECKS_DIR)
 	rm -f $(ECO2_FAILED)
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo "sign-off command, heulandite_eco2" >> $(ECO2_FAILED)
-	$(SIGNOFF) run $(ECO2_CONFIG_F900) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  || echo "sign-off command, heulandite_f900_eco2" >> $(ECO2_FAILED)
 	for check in $(ECO2_OWN_CHECKS); do $(MAKE) $$check || echo $$check >> $(ECO2_FAILED); done
 	$(MAKE) check-slvt SLVT_NETLIST=$(ECO2_FINAL_NETLIST) || echo check-slvt >> $(ECO2_FAILED)
 	$(MAKE) check-scan SCAN_NETLIST=$(ECO2_FINAL_NETLIST) SCAN_DIR=$(ECO2_CHECKS_DIR)/scan || echo check-scan >> $(ECO2_FAILED)
@@ -216,4 +219,4 @@ eco2-signoff: eco2-final
 	for check in $(ECO2_MORE_CHECKS); do $(MAKE) $$check $(ECO2_HANDOFF_VARS) || echo $$check >> $(ECO2_FAILED); done
 	if [ -s $(ECO2_FAILED) ]; then echo "failed on the ECO:"; cat $(ECO2_FAILED); exit 1; fi
 
-.PHONY: eco2-signoff
+.PHONY: eco2-signoff eco2-checks
