@@ -45,6 +45,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tb/table_mutants.mk
 -include eco/eco2/eco2.mk
+-include eco/eco2/model.mk
 
 # Synthesis
 
