@@ -8,10 +8,13 @@ model: model-eco2
 
 model-eco2: model-eco2-messages model-eco2-pipeline model-eco2-messages-noop-page
 
-# The patched sources come with the ECO's design.json.
+# The patched sources come with the ECO's design.json. With the no-op and two table writes each
+# model takes about 270 s on three cores, too close to the time limit, so make runs them with one
+# table write. The runs with two are recorded in the model notes.
 $(ECO2_MODEL_BUILD)/messages.m $(ECO2_MODEL_BUILD)/pipeline.m: $(ECO2_MODEL_BUILD)/%.m: $(ECO2_DESIGN)
 	mkdir -p $(ECO2_MODEL_BUILD)
-	cp $(ECO2_SRC)/model/$*.m $@
+	sed 's/^  TABLE_WRITES: 2;/  TABLE_WRITES: 1;/' $(ECO2_SRC)/model/$*.m > $@
+	grep -q '^  TABLE_WRITES: 1;' $@
 
 # The weakened design, made by setting one constant. The grep fails the build if the patch has
 # moved the line that sed must find.

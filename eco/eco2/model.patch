@@ -1,3 +1,74 @@
+diff -ruN a/model/README.rst b/model/README.rst
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -15,6 +15,11 @@
+ the last write before its UP header, or the all-zero table if none has come
+ since the core reset.
+ 
++This copy also carries ECO 2, in which a one-beat packet of kind 3 is a
++no-op (No-op packets below). ``make model`` builds the ECO's Murphi models
++from the patched copy into ``build/eco2/model/`` and runs them after the
++base's.
++
+ Message model
+ -------------
+ 
+@@ -121,6 +126,55 @@
+ and the egress ready both lets a beat issue and takes the last beat at the
+ port.
+ 
++No-op packets
++-------------
++
++In the Python model a kind-3 header with ``tlast`` changes nothing, and one
++without it sets the length flag and is skipped through its ``tlast``, as a
++multi-beat table write is. Its directed cases feed one-beat no-ops with
++random fields after every packet of a stream with table writes, a dropped
++page and both resets and compare the whole model state before and after.
++They also send no-ops whose fields look like pages of the open die or of
++another die, tables and clears, no-ops of two and 513 beats whose data beats
++look like headers, a no-op with every slot held, and a no-op first after each
++reset. For the case with every slot held the egress is stalled, since the
++model has no clock and would otherwise let wordlines leave at once.
++
++In both Murphi models the hub may send one one-beat no-op between any two
++packets, without a credit, and the parser takes it in one step, in the
++pipeline model in one cycle. A no-op reads no tracker entry, so the tracker
++write buffer may drain in that cycle, as the RTL's read enable, decoded from
++kind 0, allows. In the message model the no-op names a die, which the
++parser ignores. Every page check and action, and the credit sum, count only
++page headers. The switch ``WEAK_NOOP_PAGE`` takes every header that is not a
++table write as a page, so the no-op's die reaches the page checks, and that
++run must fail. The multi-beat no-op is left out of the Murphi models, since
++it is a faulty packet whose flag and drain are those of a long table write,
++which the Python model and the bench check.
++
++With the no-op and two table writes the message model explored 6,844,793
++states in 267 s and the pipeline model 3,686,658 states in 265 s, each
++alone on three cores, and neither found an error. That is too close to the
++time limit for ``make``, so ``make model`` runs them with one table write.
++The checks of two writes are those of the base's runs, which ECO 2 does not
++change.
++
++The table gives the verifier's own times from ``make model-eco2``, run on
++three cores one verifier at a time, which took 3 min 40 s in all with the
++compiles.
++
++==============================  =========  =====  ==========================
++ECO 2 run                       States     Time   Result
++==============================  =========  =====  ==========================
++Message model, one write        2,329,850  89 s   No error found
++Pipeline model, one write       1,342,972  96 s   No error found
++No-op taken as a page           4          0 s    Credit sum broken
++==============================  =========  =====  ==========================
++
++The failing run breaks the credit sum in the state after the hub sends the
++no-op, because the FIFO then holds a page header for which the hub spent no
++credit.
++
+ Results
+ -------
+ 
 diff -ruN a/model/heulandite_model.py b/model/heulandite_model.py
 --- a/model/heulandite_model.py
 +++ b/model/heulandite_model.py
