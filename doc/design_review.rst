@@ -507,3 +507,106 @@ release 2.1 before design work on it, and the section holds their fixes.
      - minor
      - Corrected in the aim: 54 ps at SS for a leaf, 48 ps for the tree.
      - Sign-off's clocks check; the clock report's leaf table at SS and TT
+
+Release 2.2 review
+------------------
+
+Findings H1 to H6 came from a review of the specification's section on
+release 2.2 (spare cells, and ECO 2 made in metal only) before design work
+on it, and the section holds their fixes. Rows that name a run of the ECO's
+layout or of the spare script are open until that run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With step 2 of the header checks gone, a kind-3 header runs on
+       through the checks. If any page-only check or action decodes "page"
+       as "not kind 1 or 2", a one-beat kind 3 with die 5 while die 2 is
+       open sets the rule error, or fails the order check and is dropped as
+       a page that returns a credit the hub never spent (ten credits). A
+       gate change taken only from the error flops' fan-in cones would miss
+       the slot request, tracker write and credit logic.
+     - serious
+     - A kind-3 header's other fields are ignored, whatever they hold.
+       Every page-only check and action stays decoded from kind 0 alone.
+       The gate change is found by an equivalence run between the base's
+       final netlist and the patched synthesized netlist over every compare
+       point. The bench sends kind-3 headers with random die, wordline,
+       page and flags and checks the hub's credit count.
+     - Python model cases with chosen and random kind-3 fields while a die
+       is open; the message model with a no-op decoded as a page, which
+       fails on the credit sum (``make model-eco2-messages-noop-page``);
+       the ECO bench's random kind-3 case with the credit count; the
+       equivalence run of the ECO netlist
+   * - H2
+     - "A kind 3 while a page waits at the parser for a slot" cannot
+       happen: a waiting page holds the parser with its first data beat, so
+       a kind 3 behind it waits in the FIFO. The case that matters, a kind 3
+       at the parser with no slot free, was not named, so a parser that
+       made kind 3 wait for or take a slot would pass.
+     - serious
+     - All eight slots allocated, a one-beat kind 3, then the UP of the
+       next wordline: the kind 3 is consumed without waiting or flag, the
+       UP takes the slot freed in the cycle after the release, and the
+       hub's credits stay at nine. A kind 3 queued behind a waiting page
+       stays as a back-pressure case. Both are rows of the interface's
+       table of where requests meet.
+     - ECO bench directed case; the Python model's case with every slot
+       allocated; both Murphi models with the no-op
+   * - H3
+     - The reach counted one wire, but a rewired spare adds two, out from
+       the existing net and back, plus the spare's delay and the extra load
+       on the existing driver: about 40 ps against the 20 ps assumed at
+       30 um. At 900 MHz the base only guarantees +15 ps at SS.
+     - serious
+     - The reach is derived for the round trip with the added load from
+       the SS Liberty and the platform's wire values: 12 um for 20 ps from
+       a drive-2 driver, about 7 um from drive 1, and 15 um only from drive
+       3 or more. Groups are counted by covering every flop at that reach,
+       region by region. The ECO script reads the base's 900 MHz SS slack on
+       every path it touches before it picks a spare.
+     - The spare script's reach and count on the base; sign-off timing of
+       both ECO configurations
+   * - H4
+     - A spare flop with its clock pin tied cannot be brought into use in
+       metal: joining it to the nearest leaf adds up to 30 um of wire to a
+       leaf that already spans 20 to 25 um, so the leaf's far pins go over
+       the slew limit. A quarter of the spare area would be unusable.
+     - serious
+     - Each group's flop is clocked in the base from the nearest leaf of
+       its domain, within a few um of that leaf's sinks, so the tree is
+       signed off with it. D, SI and SE are tied, the output is open and
+       the flop is outside the chains. A fix that needs another enable uses
+       the group's AO22 as a hold mux. Groups with no leaf near have no
+       flop and are listed.
+     - Sign-off's clocks check on the base; the spare script's list of
+       flops and leaves; the scan shift and four-state reset checks, which
+       name the spare flops as outside the chains
+   * - H5
+     - A group as listed has twelve cells, not about ten, and one tie-low
+       cell would drive every tied pin of its group.
+     - minor
+     - Twelve cells stated (5.616 um of row, 1.516 um2). The tie-low cell
+       has no capacitance or fanout limit in the Liberty and the limits set
+       none, so each tie net is held to the 46.08 fF that the library gives
+       its drive-1 outputs. A group's 25 tied pins load it with about
+       27 fF, so one tie cell a group is enough.
+     - Sign-off's electrical check on the base; the spare script's tie-net
+       loads
+   * - H6
+     - The frozen table named M5 to M7 but not V4 to V6, so a new V4 onto
+       an existing M5 segment would pass, and a changed net whose base
+       route uses V4 or M5 cannot be rerouted whole without breaking the
+       freeze.
+     - minor
+     - The frozen table holds V4 to V6 too. Each changed net keeps its base
+       route and gains branches on M2 to M4 only.
+     - The ``[frozen]`` tables of ``heulandite_eco2`` and
+       ``heulandite_f900_eco2``, checked by their sign-off runs

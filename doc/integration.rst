@@ -6,8 +6,9 @@ write-cache hub and eight of the sixteen channel engines. The block is a hard
 macro on ASAP7 with the stack cut to M7, 348.408 x 174.420 um, with every
 signal port on its north edge and its supply pins on the M7 straps.
 
-Release 2.1 is the current layout of the block. It is closed with
-``core_clk`` at 900 MHz and signed off at two speed grades, 800 MHz and
+Release 2.1 is the layout that the top holds today, and release 2.2 adds
+spare cells to it and a metal respin (Release 2.2). Release 2.1 is closed
+with ``core_clk`` at 900 MHz and signed off at two speed grades, 800 MHz and
 900 MHz, which differ only in the frequency of ``core_clk``. It keeps release
 2.0's netlist, placement and scan chains, and builds the clock trees, the
 routes and the final repairs anew. At either grade it takes the place of
@@ -25,6 +26,51 @@ Sign-off on the final layout gives SIGNOFF PASS at both grades, also with
 only at the strap ends, fails as in every earlier release (see Power feed), and
 the routability checks of the layout fail as the README lists; neither changes
 what the top receives.
+
+Release 2.2
+-----------
+
+Release 2.2 comes as two layouts. The base is release 2.1's layout with
+spare cells added in free sites, and it is the layout that the top takes for
+tape-out. ECO 2 is a metal respin of that base, which passes the hub's new
+one-beat no-op packet over. A part built from the base masks can later be
+made into an ECO 2 part by changing metal and via masks alone.
+
+The base keeps release 2.1's function at its ports. Its pins, pin order, pin
+shapes, M7 straps and LEF abstract are release 2.1's, because the spares
+stand on free sites inside the outline, under the abstract's obstructions,
+and take only tie nets and short clock branches on the lower layers. The
+spares are groups of twelve cells named ``spare_<group>_<cell>``, each
+group with one scan flop that is clocked from the nearest leaf of its
+domain and kept outside the scan chains. The chains and scan ports are
+unchanged. The timing model is written again from the base. No spare lies
+on a port path, so its arcs are expected to stay release 2.1's.
+[BLANK: largest difference of any arc from release 2.1's model at any
+corner, from the hand-off timing check on the base.] The base's netlist
+holds [BLANK: spare groups and cells] more cells than release 2.1's.
+
+ECO 2 changes no pin, no abstract and no timing arc at the ports. It keeps
+every cell of the base where it is and rewires spares and gate inputs in
+metal, with every shape on M5 to M7 and on V4 to V6 held, so the M7 straps
+and the top's grid meet it as before. Its GDS, netlist, SPEF and timing
+model are written from its own layout, and the LEF abstract and pin order
+are the base's. The masks that differ between the base's GDS and ECO 2's
+are listed below per layer, and none lies below M1.
+
+.. list-table:: Masks of the ECO 2 respin
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layer
+     - Changed shapes, base against ECO 2
+   * - [BLANK: each layer that differs]
+     - [BLANK: count of shapes added and removed, from the GDS comparison]
+
+At its ports ECO 2 differs from the base in one rule. A kind-3 packet of one
+beat is accepted with no effect, and one of more beats is dropped with the
+length error, where the base drops every kind-3 packet with the rule error
+(Heulandite-PCR interface, No-op packets). The hub's firmware must therefore
+send kind 3 only to parts of ECO 2 (What the hub must do).
 
 Hand-off views
 --------------
@@ -569,6 +615,15 @@ What the hub must do
   had wordlines to send at its oldest wordline that did not leave the block
   completely, with ``first`` on its LP. Which wordlines left is known from
   the channel engines.
+
+Firmware that sends no-op packets (kind 3) must know which layout each
+part carries. It may send them only to parts of the ECO 2 layout, which take
+a one-beat kind 3 with no effect and need no credit for it. Every other part,
+the base layout of release 2.2 and all earlier releases, drops kind 3 with
+the rule error on ``irq_error[2]``, which firmware cannot tell from a
+die-switch breach. No register of the block names its layout, so the
+firmware takes it from the controller's revision, or asks the block with a
+single kind 3 as Heulandite-PCR interface, No-op packets describes.
 
 Firmware that must also drive release 1.1 parts sends a table write there
 only while it holds all nine credits, and rewrites the table after every

@@ -9,10 +9,14 @@ including the outcome wherever two requests meet on one resource. The block
 has no register bus, so its software-visible state is the state that packets
 set and that the ports report.
 
-This document specifies release 2.0. One layout is sold in two speed grades
-that differ only in the frequency of ``core_clk``, and every rule below holds
-at both. Release 1.1 parts take table writes under an older rule, which
-Earlier releases describes.
+This document specifies release 2.2. It has two layouts. The base layout
+behaves at its ports exactly as releases 2.0 and 2.1, and ECO 2 is a metal
+respin of it that passes a one-beat packet of kind 3 over where the base
+drops it with the rule error (No-op packets). Everything else is the same in
+both. Each layout is sold in two speed grades that differ only in the
+frequency of ``core_clk``, and every rule below holds at both. Release 1.1
+parts take table writes under an older rule, which Earlier releases
+describes.
 
 Ports
 -----
@@ -79,8 +83,9 @@ Ingress packets
 Every packet starts with a header beat, and ``s_axis_tlast`` marks its last
 beat. A page packet is the header and exactly 512 data beats, with
 ``s_axis_tlast`` on data beat 511 only. Bit ``i`` of data beat ``b`` is cell
-``256*b + i``. A table write and a clear-errors packet are the header beat
-alone, with ``s_axis_tlast`` on it.
+``256*b + i``. A table write, a clear-errors packet and, in the ECO 2
+layout, a no-op packet are the header beat alone, with ``s_axis_tlast`` on
+it.
 
 .. list-table:: Header beat (bits of ``s_axis_tdata`` not listed are ignored)
    :header-rows: 1
@@ -91,7 +96,8 @@ alone, with ``s_axis_tlast`` on it.
      - Meaning
    * - [1:0]
      - ``kind``
-     - 0 page, 1 table write, 2 clear errors, 3 reserved
+     - 0 page, 1 table write, 2 clear errors, 3 no-op in the ECO 2 layout
+       and reserved in the base layout
    * - [7:2]
      - ``die``
      - Page only. ``die[5:3]`` is the channel, ``die[2:0]`` the die within it.
@@ -188,10 +194,11 @@ check that fails. A packet rejected at its header is consumed through its
      - Outcome when it fails
    * - 1
      - A page header has no ``s_axis_tlast``, and a table-write or
-       clear-errors header has it
+       clear-errors header has it. In the ECO 2 layout a no-op header
+       must have it too.
      - Dropped, length error
    * - 2
-     - ``kind`` is not 3 (reserved)
+     - Base layout only: ``kind`` is not 3 (reserved)
      - Dropped, rule error
    * - 3
      - Page: not equal to its die's most recently completed page (die,
@@ -207,7 +214,9 @@ check that fails. A packet rejected at its header is consumed through its
      - Dropped, order error
 
 A table write or clear-errors packet that passes steps 1 and 2 is accepted
-whatever the block holds.
+whatever the block holds. The ECO 2 layout has no step 2, and a no-op that
+passes step 1 is accepted in the same way. Steps 3 to 5 are made only for a
+header of kind 0.
 
 A page that passes its header checks is given a slot. If no slot is free, it
 waits at the parser with its first data beat, and the FIFO fills behind it.
@@ -222,6 +231,60 @@ page frees its slot and leaves its die's state as it was. Its credit is
 returned once the drop is decided, which can be before its last beat is
 accepted: at the header for a page rejected there, and at data beat 511 for
 a long page.
+
+No-op packets
+~~~~~~~~~~~~~
+
+The hub marks points in its stream with one-beat packets of kind 3, and
+every block on the stream must pass them over. In the ECO 2 layout a kind-3
+packet is a configuration packet with no effect. A kind-3 header with
+``s_axis_tlast`` is accepted whatever the block holds, in one core cycle at
+the parser, and it changes no state, flag, credit or table. It needs no
+credit and never waits for a slot. Bits [255:2] of its header are ignored,
+whatever their values, so a no-op that names a die, a wordline, a page, the
+flags or table bits is still a no-op. A kind-3 header without
+``s_axis_tlast`` is dropped with the length error and consumed through its
+``s_axis_tlast``, as a table write or clear-errors packet of more than one
+beat is.
+
+The base layout keeps kind 3 reserved. It drops every kind-3 packet at its
+header with the rule error and consumes it through its ``s_axis_tlast``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Kind-3 packet
+     - Base layout
+     - ECO 2 layout
+   * - One beat, ``s_axis_tlast`` on the header
+     - Dropped, ``irq_error[2]`` (rule) set
+     - Accepted, nothing changes
+   * - Two or more beats
+     - Dropped at the header, ``irq_error[2]`` set, consumed through
+       ``s_axis_tlast``
+     - Dropped at the header, ``irq_error[0]`` (length) set, consumed
+       through ``s_axis_tlast``
+   * - Credit
+     - None taken, none returned
+     - None taken, none returned
+   * - Die states, open die, held pages, tables
+     - Unchanged
+     - Unchanged
+
+In both layouts the flag is set from the header, at the same beat and in
+the same cycle, so the error-flag bound holds for a kind-3 packet in both.
+Beats after a kind-3 header are never decoded as headers, whatever they
+hold.
+
+The hub may send kind 3 only to parts of the ECO 2 layout. A part of the
+base layout, or of any earlier release, flags every kind 3 as a rule error,
+which firmware cannot tell from a die-switch breach. No register shows which
+layout a part carries, so the firmware takes it from the controller's own
+revision. Where it must ask the block, it can send one one-beat kind 3 while
+``irq_error[2]`` is clear and fewer than seven pages are held, and read
+``irq_error[2]`` once the 80-cycle bound has passed. Set means the base
+layout, and a clear-errors packet with bit 66 then clears the flag.
 
 Offset table and compensation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,9 +333,9 @@ Credits
 
 The block grants one credit for each free slot and one more for a page that
 waits at the parser, so nine when it holds no page. The hub sends a page only
-when it holds a credit and subtracts one for each page. Configuration packets
-need no credit. ``hub_credit_return`` high for one hub cycle returns one
-credit. The block returns a credit for every page packet that arrives, as
+when it holds a credit and subtracts one for each page. Configuration
+packets, no-op packets among them, need no credit. ``hub_credit_return``
+high for one hub cycle returns one credit. The block returns a credit for every page packet that arrives, as
 listed under Header checks, and never returns one while ``hub_credit_init``
 is high.
 
@@ -351,7 +414,11 @@ reserved packet kind as the offending beat, at eight phases of the hub clock
 against the core clock. With ``core_clk`` at 1.25 ns it measures the rule
 flag 77 to 79 core cycles after that header is accepted, one cycle inside
 the bound. At 1.111 ns it measures 79 core cycles
-at its worst (run release-2.0).
+at its worst (run release-2.0). In the ECO 2 layout a one-beat kind 3 sets
+no flag, so the ECO's bench builds the same case around a two-beat kind-3
+packet, whose length flag is set at its header. It measures
+[BLANK: ECO 2 bench, errors run, ``error_flag_cycles`` at 1.25 ns] and
+[BLANK: the same at 1.111 ns] core cycles at its worst.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +431,8 @@ at its worst (run release-2.0).
    * - 0
      - length
      - A short or long page, a page header with ``s_axis_tlast``, a
-       configuration packet of more than one beat
+       configuration packet of more than one beat (in the ECO 2 layout a
+       kind-3 packet too)
      - Clear-errors bit 64, core reset
    * - 1
      - order
@@ -373,7 +441,8 @@ at its worst (run release-2.0).
      - Clear-errors bit 65, core reset
    * - 2
      - rule
-     - A page of another die while a die is open, a reserved packet kind
+     - A page of another die while a die is open, and in the base layout
+       a kind-3 packet
      - Clear-errors bit 66, core reset
    * - 3
      - deadlock
@@ -570,6 +639,50 @@ Where requests meet
    * - A reset while ``hub_credit_init`` is still high
      - The initialization starts again. ``hub_credit_init`` stays high.
 
+The rows below hold for the ECO 2 layout. In the base layout each kind-3
+packet in them is dropped at its header with the rule error instead, and
+everything else happens as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - One-beat kind 3 while every slot is allocated
+     - Accepted in one core cycle, without waiting and without a flag. For
+       example, with wordlines ``n`` and ``n+1`` and the LP and MP of
+       ``n+2`` of one die in the eight slots, a kind 3 and then the UP of
+       ``n+2``: the kind 3 is consumed at once, the UP waits at the parser
+       on the ninth credit and is given one of the slots of ``n`` in the
+       cycle in which they are freed, and the hub's credits add up to nine
+       throughout.
+   * - Kind 3 behind a page that waits for a slot
+     - The waiting page holds the parser with its first data beat, so the
+       kind 3 waits in the FIFO behind it, as any packet does, and is
+       taken once the page has its slot and its beats have gone in.
+   * - Kind 3 straight after a UP
+     - With the FIFO full, the kind-3 header is accepted in the core cycle
+       after the UP's data beat 511. The UP's wordline keeps its table, and
+       a table write behind the kind 3 applies only to later wordlines, as
+       it would with no kind 3 between.
+   * - Kind 3 first after a reset
+     - A one-beat kind 3 sent as the hub's first beat after
+       ``hub_credit_init`` falls, after a hub reset, a core reset or both,
+       is accepted with no effect. The hub may send it with no credit.
+   * - Kind 3 while a die is open
+     - No rule error, whatever its die field. The open die stays open and
+       still expects the same page, and a kind 3 between the pages of one
+       wordline changes neither that wordline's flags nor its table.
+   * - Kind 3 of more than one beat
+     - Dropped at the header with the length error, in the same cycle in
+       which a reserved kind set the rule error in the base layout. Its
+       other beats are consumed through ``s_axis_tlast`` and never decoded
+       as headers. It returns no credit.
+   * - Kind 3 in flight at a hub reset
+     - Order free. It is either taken before the reset or lost with the
+       FIFO, with no effect either way, so the hub need not resend it.
+
 Software-visible state
 ----------------------
 
@@ -600,6 +713,10 @@ Software-visible state
      - None, nine credits
      - Pages, leaving wordlines, drops, discards
 
+A one-beat no-op changes none of this state in the ECO 2 layout, and a
+longer one only sets ``irq_error[0]``. In the base layout every kind-3
+packet sets ``irq_error[2]`` and changes nothing else.
+
 No table can be read. Neither the table in force at the compensation
 engine nor the two banks that hold the tables of held wordlines are visible
 at any port, and nothing shows in which bank a table is held or when it is
@@ -614,8 +731,9 @@ egress are the only trace of a table.
 Earlier releases
 ----------------
 
-Release 1.2 behaves at its ports exactly as release 2.0 at the 800 MHz
-grade. It was not built for 900 MHz.
+Releases 2.0 and 2.1 behave at their ports exactly as the base layout of
+release 2.2, and release 1.2 as they do at the 800 MHz grade. Release 1.2
+was not built for 900 MHz.
 
 Firmware that must also drive release 1.1 parts needs one more rule. In
 release 1.1 a table write is applied only while the block holds no page,

@@ -13,11 +13,12 @@ The block is one flat level, ``heulandite``, on ASAP7 with the stack cut to
 M7. Signals route on M2 to M7, and the power grid shares M6 and M7 with them.
 The port-level behaviour, fully enough to verify from, is in Heulandite-PCR
 interface. This document explains the design behind it and derives its sizes
-and margins. It describes release 2.0, one layout closed at a 900 MHz core
-clock and signed off at both speed grades, 800 and 900 MHz. Its RTL holds the
-offset table written in flight, which release 1.2 added to release 1.1's
-layout as an ECO. Release 2.0 and the 900 MHz grade derives what the
-faster grade changes.
+and margins. Release 2.0 is one layout closed at a 900 MHz core clock and
+signed off at both speed grades, 800 and 900 MHz. Its RTL holds the offset
+table written in flight, which release 1.2 added to release 1.1's layout as
+an ECO. Release 2.0 and the 900 MHz grade derives what the faster grade
+changes, and release 2.1 closes that layout again at its causes. Release 2.2
+adds spare cells to it and makes ECO 2, the no-op packet, in metal only.
 
 Data flow
 ---------
@@ -143,6 +144,7 @@ Every packet starts with a header beat and ends with ``s_axis_tlast``.
 Bits       Field                Meaning
 =========  ===================  ==================================================
 [1:0]      ``kind``             0 page, 1 table write, 2 clear errors, 3 reserved
+                                (a no-op in ECO 2)
 [7:2]      ``die``              Channel ``die[5:3]``, die in the channel
                                 ``die[2:0]``
 [31:8]     ``wordline``         24-bit wordline address
@@ -218,7 +220,7 @@ fails decides:
 
 #. Length at the header. A page header must not carry ``tlast``, and a
    table-write or clear-errors header must.
-#. Reserved kind.
+#. Reserved kind. ECO 2 removes this step (Release 2.2).
 #. For a page, whether it repeats its die's most recently completed page.
 #. For a page, whether another die is open.
 #. For a page, the per-die order and the flags.
@@ -1430,8 +1432,9 @@ Configurations
 ~~~~~~~~~~~~~~
 
 Both grades judge the same synthesized netlist, final DEF and GDS. Each
-sign-off configuration includes the common part (``signoff/layout.toml``,
-with those files, the platform, the macros, scan and the crossings), and
+sign-off configuration includes those files (``signoff/layout.toml``) and
+the common part (``signoff/common.toml``, with the platform, the macros,
+scan and the crossings), and
 ``shift`` reads ``constraints/shift.sdc`` in both.
 
 .. list-table::
@@ -1823,6 +1826,450 @@ release 2.0's dealing and order. Taking each chain's ends near its ports at
 placement gave 1 to 40 um between them, against up to 301 um, and 5 more hops
 between branches, but it rerolled the placement, and that placement did not
 route (``runs/scan_ports_1.rst``).
+
+Release 2.2: spare cells, and ECO 2 made in metal only
+------------------------------------------------------
+
+Release 2.1 is signed off at both grades, and the top holds its GDS. A fix
+found after tape-out would today need new base masks, because the layout
+has no spare cells. Release 2.2 gives release 2.1's layout spare cells, so
+that a later change can reuse every base mask, and makes the first such
+change, ECO 2, in metal only. Like release 1.2 it is one release with two
+layouts: the base (release 2.1 with its spares), which the top takes for
+tape-out, and the ECO on it, which is the metal respin.
+
+ECO 2, the no-op packet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hub's next firmware marks points in its stream with a one-beat packet
+of kind 3, and every block on the stream must pass it over. Kind 3 is
+reserved today, and the parser drops it with the rule error. In ECO 2 a
+kind-3 packet is a configuration packet with no effect. A kind-3 header
+with ``tlast`` is accepted whatever the block holds, like a table write, and
+changes no state, flag, credit or table, whatever its other fields hold. A
+kind-3 header without ``tlast`` is dropped with the length error and
+consumed through its ``tlast``, as a table write or clear-errors packet of
+more than one beat is today. Step 2 of the header checks (Header checks,
+drops and duplicates) goes away, and the rule error keeps only the page of
+another die while a die is open. Heulandite-PCR interface, No-op packets
+gives the rule at the ports, the base layout's behaviour beside it, and
+where a kind 3 meets other requests.
+
+The RTL change is two terms of the parser's error logic, and the kind is
+renamed ``KIND_NOOP``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Flag
+     - Base
+     - ECO 2
+   * - ``error_set[ERR_RULE]``
+     - Page of another die at the lookup, or any kind-3 header
+     - Page of another die at the lookup
+   * - ``error_set[ERR_LENGTH]``, header term
+     - Header without ``tlast`` of kind 1 or 2
+     - Header without ``tlast`` of any kind but 0
+
+Nothing else needs to change, because every page-only check and action is
+already decoded from kind 0 alone: the tracker read, the move to the lookup
+state and with it the duplicate, die-switch and order checks, the slot
+request and the credit of a page dropped at its header. A kind-3 header
+therefore never reaches them, and a multi-beat one goes to the drain state
+as a multi-beat table write does. Decoding "page" as "not kind 1 or 2" in
+any of these would be the fault to look for. A kind 3 with die 5 while
+die 2 is open would then set the rule error, or be dropped as a page and
+return a credit that the hub never spent. The model, the bench and the
+equivalence run below each look for it.
+
+The flag of a two-beat kind 3 is set at its header, the same beat and cycle
+at which the base sets the rule flag for a reserved kind, so the error-flag
+bound keeps its worst case.
+
+The reference model and both Murphi models carry packet kinds, so all
+three take the patch. The Python model's header decode loses the reserved
+kind, and its directed cases add a one-beat kind 3 after every packet of a
+stream with table writes, a dropped page and both resets (the whole model
+state compared before and after), 206 kind-3 headers with chosen and random
+fields while a die is open, kind 3 of two and of 513 beats whose data beats
+look like headers, a kind 3 with every slot allocated and then the UP that
+takes a freed slot, a kind 3 naming another die while a die is open, and a
+kind 3 first after each reset. The two Murphi models get a one-beat no-op
+that the hub may send between any two packets, without a credit, and a
+parser that takes it in one step (one cycle in the pipeline model). The
+message model also carries a switch that decodes every header that is not a
+table write as a page, and it must fail. The results are in the model
+directory's notes and under Verification of ECO 2 below.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group is twelve LVT cells placed side by side in one row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 26 14
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Inputs tied low
+     - Input load (fF)
+   * - ``INVx1_ASAP7_75t_L``
+     - 1
+     - 0.162
+     - A
+     - 0.60
+   * - ``INVx2_ASAP7_75t_L``
+     - 1
+     - 0.216
+     - A
+     - 1.15
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - 0.324
+     - A, B
+     - 1.91
+   * - ``NAND2x2_ASAP7_75t_L``
+     - 1
+     - 0.540
+     - A, B
+     - 3.83
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.324
+     - A, B
+     - 1.96
+   * - ``NOR2x2_ASAP7_75t_L``
+     - 1
+     - 0.540
+     - A, B
+     - 3.86
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.648
+     - A, B
+     - 2.94
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+     - A1, A2, B
+     - 3.10
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+     - A1, A2, B
+     - 3.20
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 0.486
+     - A1, A2, B1, B2
+     - 1.55
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 1.350
+     - D, SI, SE (CLK on the tree)
+     - 2.15
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 0.162
+     -
+     -
+   * - Group
+     - 12
+     - 5.616
+     - 25 pins
+     - 26.24
+
+Widths are the cells' sizes in the kit's LVT LEF (rows 0.27 um high), and
+input loads are the pin capacitances of the SS LVT Liberty. A group takes
+5.616 um of row and 1.516 um2. Every cell must be one that the layout flow
+may place, so none may match the flow's dont-use list (``*x1p*``, ``*xp*``,
+``ICG*``, ``DFFHQx4*``). That bars the small ``xp33``, ``xp5`` and ``xp67``
+forms of the inverter, NAND, NOR and AOI and OAI cells, and the ``x1p5``
+forms, so the group takes the x1 and x2 forms, which exist in the LVT LEF
+and in every LVT Liberty corner. ``SDFHx1`` is the scan flop that scan
+insertion itself places for a drive-1 register. (Synthesis bars ``SDF*``
+only because scan flops come in at scan insertion.) The inverter, NAND and
+NOR come at drive 1 and drive 2 because the reach below depends on the
+driver that a spare stands behind. The other gates come at drive 1. The
+x2 XOR is narrower than the x1 (0.594 um), but its worst arc is about 10 ps
+slower at 2 fF, so we keep the x1.
+
+Reach of a spare
+~~~~~~~~~~~~~~~~
+
+Rewiring a spare into an existing path adds a round trip. A wire runs out
+from the existing net to the spare's input, the spare drives a wire back to
+the load, and the existing driver carries both the new wire and the spare's
+input pin. For a spare at distance ``r`` that stands in for a gate of the
+old logic (which stays, unloaded), the added delay at SS is about
+
+``dt = kD (c r + CG) + R r (c r / 2 + CG) + kG c r + R r (c r / 2 + CL)``
+
+where ``R`` and ``c`` are the wire's resistance and capacitance per um, ``CG``
+the spare's input pin, ``CL`` the load (1 fF), and ``kD`` and ``kG`` the
+delay per fF of the existing driver and of the spare, read from the SS LVT
+Liberty tables at a 20 ps input slew between 2 and 6 fF. We take M2 for the
+branches (46.2 ohm/um and 0.185 fF/um in the platform's RC values, the
+highest resistance of M2 to M4). The slopes are 5.1 ps/fF at drive 1
+(``INVx1``, ``NAND2x1``), 2.6 to 2.7 ps/fF at drive 2 and 1.55 ps/fF for an
+``INVx4``. The wire's own RC is small. The cost is in the driver and the
+spare charging the new wire and pin.
+
+For example, an ``NAND2x2`` driver and the group's ``NAND2x2`` at
+``r`` = 12 um: ``c r`` = 2.21 fF, the driver's share is 2.59 x (2.21 + 1.86)
+= 10.5 ps, the spare's is 2.59 x 2.21 = 5.7 ps, and the two wires take 1.6
+and 1.2 ps, 19.1 ps in all. Solving the same sum with the Liberty tables
+themselves gives the reach for 20 ps:
+
+.. list-table:: Reach for 20 ps at SS, in um
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Existing driver
+     - Spare ``NAND2x1``
+     - Spare ``NAND2x2``
+   * - Drive 1 (``NAND2x1``)
+     - 7.4
+     - 6.5
+   * - Drive 2 (``NAND2x2``)
+     - 10.9
+     - 12.7
+   * - Drive 4 (``INVx4``)
+     - 12.9
+     - 16.7
+
+The inverters reach about 0.5 to 1 um further than the NANDs. So 15 um
+holds only from a driver of drive 3 or more into a drive-2 spare, and we plan the
+groups at a reach of 12 um, which a drive-2 driver meets with the group's
+drive-2 cells. A fix on a net with a drive-1 driver needs its spare within
+about 7 um, or a path with more than 20 ps of slack. A spare that adds a
+logic stage rather than standing in for one costs its own delay on top
+(18 ps for a ``NAND2x1`` into 1 fF at SS), which only a path with that much
+more slack can take. At 900 MHz the base guarantees +15 ps at SS, so no
+control path is known to have 20 ps to spare, and the ECO script reads the
+base's 900 MHz SS slack on every path it touches before it picks a spare.
+
+Groups, regions and free sites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop must lie within the reach of a group, measured as the routed
+length, ``|dx| + |dy|``, from the flop to the group. Groups are counted
+region by region, because the rows between macros are strips and the
+central channel is wide: the central channel (parser, scoreboard, tracker,
+FIFO control, egress, engine and crossbar), each pin channel beside its
+slot selects, the tier gap and the hub-side rows.
+
+* In a strip of width ``w`` no wider than ``r``, groups on the strip's centre
+  line cover a flop at up to ``w / 2`` to the side if they lie within
+  ``r - w / 2`` along the strip. The pitch is ``2 r - w``, and a strip of
+  length ``L`` takes ``ceil(L / (2 r - w))`` groups. A 9.6 um pin channel
+  84 um long in one tier takes ``ceil(84 / 14.4)`` = 6 groups at
+  ``r`` = 12 um.
+* In a wide region each group covers a square turned 45 degrees with an
+  area of ``2 r^2`` (288 um2 at 12 um), and the groups are laid on that
+  lattice over the rows that hold flops. The count is the number of
+  lattice points needed to cover every flop of the region.
+
+The count is taken from the placed base by our spare script, which reads
+the flops' places, lays the groups out by these rules, finds free sites for
+each group in its region, and reports the count, the area and the largest
+distance from any flop to its nearest group. A region without enough free
+sites gives its group to the nearest region.
+
+.. list-table:: Spare groups by region (from the spare script on the base)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Region
+     - Flops
+     - Groups
+     - Free sites (um of row)
+     - Worst flop distance (um)
+   * - Central channel
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+   * - Pin channels (each)
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+   * - Tier gap
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+   * - Hub-side rows
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+   * - Total
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+     - [BLANK]
+
+A total of ``N`` groups takes ``12 N`` cells, ``5.616 N`` um of row and
+``1.516 N`` um2. [BLANK: groups given to a neighbouring region, and the
+groups left without a flop because no leaf of their domain is near.]
+
+Tie-off
+~~~~~~~
+
+Every spare gate input is tied low, and gate outputs stay open. The tie-low
+cell, ``TIELOx1``, has no ``max_capacitance``, no ``max_fanout`` and no
+timing arc on its output in the Liberty, and the library sets no default for
+either (only a ``default_fanout_load`` of 1). The limits set no
+``max_fanout`` at either grade and our constraints none, so sign-off's
+electrical check bounds a tie net by nothing. We therefore hold each tie net to the
+``max_capacitance`` that the library gives its other drive-1 outputs,
+46.08 fF. At the group's average of 1.05 fF a pin, one tie cell may drive
+about 40 pins. A group has 25 tied pins, 26.24 fF with about 1 fF of wire
+along its 5.6 um, so one ``TIELOx1`` a group is enough, at 59% of the bound.
+A later fix cuts one pin's branch off the tie net and leaves the rest tied.
+
+Spare flops and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop with its clock pin tied could not be brought into use in
+metal: joining it later to a leaf that already spans up to 20 um would add
+up to a reach of wire and push the leaf's far pins over the slew limit.
+Each group's flop is therefore clocked in the base as a sink of the nearest
+leaf of its own domain, and the group is placed within a few um of that
+leaf's sinks, so the tree is built and signed off with it. The flop adds
+0.46 fF of clock pin and a few um of wire to a leaf of at most 16 sinks of
+0.45 fF. Its D, SI and SE pins are tied low, its output stays open, and it
+is outside the scan chains. A later fix that needs a register joins only
+data wires. Where the leaf's clock gate does not suit the fix, the group's
+AO22 makes a hold mux in front of D. A group with no leaf of its domain
+near has no flop, and the spare script lists it.
+
+The chains, the scan shift check and the four-state reset check name the
+spare flops as outside the chains, because their data is tied and their
+output reaches nothing.
+
+Names and placement in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are named ``spare_<group>_<cell>``, with the group's number and the
+cell's role (``inv1``, ``inv2``, ``nand1``, ``nand2``, ``nor1``, ``nor2``,
+``xor``, ``aoi``, ``oai``, ``ao``, ``flop``, ``tie``), for example
+``spare_17_nand2``, and they are ``dont_touch``. Release 2.1's placement is
+the only placement of the 900 MHz netlist seen to route clean, so no
+existing cell moves. The spares go in after the ECO round on the routed
+block, with every existing cell locked. Fill is taken out only where a
+spare goes, and only the tie nets and the spare flops' clock connections
+are routed, with every other wire held.
+
+ECO flow
+~~~~~~~~
+
+The base's RTL and scripts stay as they are, so that make rebuilds its
+database. ECO 2's RTL, bench and model changes are patches in
+``eco/eco2/`` that make applies to a copy (``make eco2-src``), and the
+patched RTL is synthesized with the release's script and settings
+(``make eco2-synth``).
+
+The gate change is found by an equivalence run between the base's final
+netlist and the patched synthesized netlist over every compare point, not
+only the error flops, so that a difference outside the two expected cones
+is seen. A short script then makes the change on the base's routed
+database. It reads the base's 900 MHz SS slack on every path that it
+touches, finds the nearest free spares of the needed functions by query,
+and rewires them and the affected gate inputs. No cell is added, removed,
+moved or resized, and the dead gates of the old logic stay where they are
+with their outputs unloaded. Only the nets whose pins changed are routed
+again, each keeping its base route and gaining branches on M2 to M4. M5,
+M6 and M7 and their vias V4 to V6 keep every shape, so the grid's straps
+and the long read-path runs are the base's. Where the router would move
+other wires, the changed nets are routed with every other net held as
+fixed wiring and spliced into the patched database. The ECO writes its own
+GDS and views, and the LEF abstract and pins stay the base's.
+
+``signoff/heulandite_eco2.toml`` (800 MHz) and
+``signoff/heulandite_f900_eco2.toml`` (900 MHz) include the locked limits
+of their grade and judge the ECO's layout with the patched design
+description. Their ``[frozen]`` table starts from the base's final DEF and
+keeps the ports, pins, pin order, outline and base layers and every shape
+on M5 to M7 and V4 to V6. Their goals hold cells added, removed, resized
+and moved at zero and the nets rerouted at the patch's count.
+[BLANK: the gate change found by the equivalence run (compare points that
+differ, spares used by function) and the nets-rerouted goal set from it.]
+
+Verification of ECO 2
+~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench runs unchanged on the base at both grades. ECO 2's bench is
+the locked bench with a patch written from the specification by someone
+other than the RTL patch's author. It changes the one expectation that the
+rule changes (kind 3 no longer flags the rule error) and adds a one-beat
+kind 3 in mid-traffic, kind-3 headers with random die, wordline, page and
+flag fields with the hub's credit count checked, all eight slots allocated
+then a one-beat kind 3 then the UP of the next wordline (the kind 3 is
+consumed without waiting or flag, the UP takes the slot freed on the cycle
+after the release, and the hub's credits stay at nine), a kind 3 queued
+behind a page that waits at the parser for a slot, kind-3 packets of two
+and of 513 beats, and a kind 3 in the first cycle after each reset ends.
+The error-flag bound run is rebuilt around a two-beat kind-3 packet,
+measured against the 80-cycle bound at both grades. Coverage and mutants
+run on the ECO's configuration, and every mutant drawn in the changed lines
+must be caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - Python model, patched copy (``make eco2-src``, then
+       ``python3 -m pytest`` in ``build/eco2/src/model``)
+     - 34 passed: the base model's 28 cases, three of them changed
+       because they used kind 3 to set a flag, and six new. On the base
+       model the new file fails 7, and on a copy of the patched model that
+       decodes a page as "not kind 1 or 2" it fails 8.
+   * - Message model with the no-op (``make model-eco2-messages``)
+     - No error found in 2,329,850 states (89 s) with one table write.
+       A run with two writes, alone on three cores, found none in
+       6,844,793 states (267 s).
+   * - Pipeline model with the no-op (``make model-eco2-pipeline``)
+     - No error found in 1,342,972 states (96 s) with one table write,
+       and in 3,686,658 states (265 s) with two.
+   * - Message model, no-op decoded as a page
+       (``make model-eco2-messages-noop-page``)
+     - Fails on the credit sum at its fourth state, as required
+   * - ECO bench at 800 and 900 MHz
+     - [BLANK]
+   * - Error-flag bound, two-beat kind 3
+     - [BLANK: ``error_flag_cycles`` at 1.25 and 1.111 ns]
+   * - Coverage and mutants, ECO configuration
+     - [BLANK]
+   * - Equivalence of the ECO netlist to the patched RTL
+     - [BLANK]
+
+Targets of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The base keeps every target of release 2.1 at both grades, with SIGNOFF PASS
+also with ``--release``: setup at SS at least +15 ps at 900 MHz and +150 ps
+at 800 MHz, hold at FF at least +10 ps, clock slew, drops, feed rows, grid
+share, pins, pin shapes and LEF abstract equal to release 1.2's, the
+hand-off model within 8 ps, SDC views, the abstract in a top-level session,
+the hold census, scan shift, the four-state reset check and the GDS layers.
+In addition the spare count, area and reach are measured by our spare
+script, with every flop within the reach, and every spare flop is a sink of
+its domain's tree within the slew limit.
+
+ECO 2 needs SIGNOFF PASS, also with ``--release``, for both ECO
+configurations, with the frozen table kept and the goals met, the ECO bench
+passing at both grades, and the masks that differ between the base's and
+the ECO's GDS listed per layer for the top, none below M1. The edge-fed drop
+and the routability items of release 2.1 stay listed as they are, and this
+release does not work on them.
 
 Earlier releases
 ----------------
