@@ -1,4 +1,4 @@
-# ECO round on the routed design, fill, and the final DEF and netlist
+# ECO round on the routed design and fill, before the spare cells
 
 set ::clock_tree_built 1
 source $::env(LAYOUT_FLOW)/setup.tcl
@@ -69,8 +69,8 @@ detailed_route -output_drc $layout/reports/9_eco.drc.rpt
 check_wiring
 
 # The DEF goes out before extraction, which drops the router's patches.
-save_stage heulandite
-write_verilog -remove_cells {TAPCELL* FILLER*} $layout/heulandite.v
+save_stage 9_eco
+write_verilog -remove_cells {TAPCELL* FILLER*} $layout/9_eco.v
 
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage 9_eco

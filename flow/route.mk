@@ -1,4 +1,4 @@
-# Clock trees, routing and the ECO round, from the placed design to the final DEF, netlist and GDS
+# Clock trees, routing, the ECO round and the spare cells, from the placed design to the final DEF, netlist and GDS
 
 # These stages time SS and FF together and run pinned to their own cores. The tree, global and
 # detailed route run on 3 threads and the ECO round on 8: the router's results follow the thread
@@ -23,6 +23,9 @@ FINAL_GDS := $(LAYOUT_DIR)/heulandite.gds
 CTS_DEF := $(LAYOUT_DIR)/6_cts.def
 GROUTE_DEF := $(LAYOUT_DIR)/7_groute.def
 ROUTED_DEF := $(LAYOUT_DIR)/8_route.def
+ECO_DEF := $(LAYOUT_DIR)/9_eco.def
+SPARES_DEF := $(LAYOUT_DIR)/10_spares_edit.def
+SPARES_NETS := $(LAYOUT_DIR)/10_spares_nets.txt
 
 # $(1): stage script, $(2): input DEF, $(3): log name, $(4): more variables
 define route_stage
@@ -50,8 +53,29 @@ $(GROUTE_DEF): flow/route.tcl flow/route_settings.tcl $(CTS_DEF)
 $(ROUTED_DEF): flow/route.tcl $(GROUTE_DEF)
 	$(call route_stage,flow/route.tcl,$(GROUTE_DEF),8_route,ROUTE_STEP=detailed)
 
-$(FINAL_DEF): flow/eco.tcl $(ROUTED_DEF)
+$(ECO_DEF): flow/eco.tcl $(ROUTED_DEF)
 	$(call route_stage,flow/eco.tcl,$(ROUTED_DEF),9_eco,LAYOUT_THREADS=$(ECO_THREADS))
+
+$(LAYOUT_DIR)/9_eco.v: $(ECO_DEF)
+
+# spare cells on free sites, every other cell locked
+$(SPARES_DEF): flow/spares.tcl $(ECO_DEF)
+	$(call route_stage,flow/spares.tcl,$(ECO_DEF),10_spares)
+
+$(SPARES_NETS): $(SPARES_DEF)
+
+# Held route of the spare nets
+# Only the nets that $(SPARES_NETS) lists are routed, with every other net's
+# wiring held, so that the spares change no existing wire. The step that
+# does this and writes the final DEF, database and netlist is not in the
+# flow yet, so this rule fails and names what it would have routed.
+# $(1): edited DEF, $(2): list of nets to route
+define held_route
+	echo "held route: no step yet to route the $$(wc -l < $(2)) nets of $(2) into $(1)"; exit 1
+endef
+
+$(FINAL_DEF): $(SPARES_DEF) $(SPARES_NETS)
+	$(call held_route,$(SPARES_DEF),$(SPARES_NETS))
 
 $(FINAL_NETLIST): $(FINAL_DEF)
 
@@ -69,13 +93,14 @@ $(FINAL_GDS): flow/stream_gds.py $(FINAL_DEF)
 
 cts: $(CTS_DEF) $(LAYOUT_DIR)/reports/6_cts.clocks.txt
 route: $(ROUTED_DEF)
-eco: $(FINAL_DEF)
+eco: $(ECO_DEF)
+spares: $(SPARES_DEF)
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(LAYOUT_DIR)/reports/heulandite.clocks.txt
 
 # Everything that a whole sign-off run reads, rebuilt from the checkout
 signoff-run: synth check-bad-inputs final
 
-.PHONY: cts route eco final signoff-run
+.PHONY: cts route eco spares final signoff-run
 
 # picture of the routed block, offscreen from the final DEF
 final-picture: $(FINAL_DEF)
