@@ -136,3 +136,28 @@ check-scan-buffers-fault: $(FINAL_DEF)
 .PHONY: check-scan-buffers check-scan-buffers-fault
 
 SIGNOFF_MORE_CHECKS += check-scan-buffers check-scan-buffers-fault
+
+# Spare groups of the final layout: count, area, reach, the flops' leaves and the tie loads.
+# The reach of 15 um keeps the round trip of a rewired spare within 20 ps at SS.
+SPARES_CHECK_DEF ?= $(FINAL_DEF)
+SPARES_LEFS = $(foreach vt,L R SL,$(LAYOUT_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARES_CHECK = $(PYTHON) scripts/check_spares.py --lef $(SPARES_LEFS) --reach-um 15 --leaf-um 3 --tie-pins 25
+
+check-spares: $(SPARES_CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)/spares
+	$(SPARES_CHECK) --def $(SPARES_CHECK_DEF) | tee $(CHECKS_DIR)/spares/report.txt
+
+# The check must fail once the groups within reach of one register in the west pin channel are taken out.
+SPARES_FAULT_REGISTER = u_crossbar.g_port\[3\].g_group\[2\].data_q\[25\]$$_DFF_P_
+
+check-spares-fault: $(SPARES_CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)/spares_fault
+	$(PYTHON) tests/cases/remove_spare_groups.py $(SPARES_CHECK_DEF) $(CHECKS_DIR)/spares_fault/removed.def \
+	  --register '$(SPARES_FAULT_REGISTER)'
+	if $(SPARES_CHECK) --def $(CHECKS_DIR)/spares_fault/removed.def > $(CHECKS_DIR)/spares_fault/report.txt; then \
+	  echo "spare check passed a layout without the groups near $(SPARES_FAULT_REGISTER)"; exit 1; fi
+	grep "^SPARES FAIL: [0-9]* flops beyond 15.0 um of a whole group" $(CHECKS_DIR)/spares_fault/report.txt
+
+.PHONY: check-spares check-spares-fault
+
+SIGNOFF_MORE_CHECKS += check-spares check-spares-fault
