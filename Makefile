@@ -149,6 +149,8 @@ check-reset-x-netlist: $(RESET_X_NETLIST)
 	  || { tail -25 $(RESET_X_DIR)/netlist/run.log; exit 1; }
 	grep -E "^(idle|burst)" $(RESET_X_DIR)/netlist/run.log
 	grep "^RESET-X PASS" $(RESET_X_DIR)/netlist/run.log
+	$(PYTHON) scripts/scan_shift.py spares --netlist $(RESET_X_NETLIST) --cell-models $(CELL_MODELS) \
+	  | sed 's/^/reset: /' | tee $(RESET_X_DIR)/netlist/spares.txt
 
 check-reset-x-fault:
 	rm -rf $(CHECKS_DIR)/reset_x_fault

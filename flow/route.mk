@@ -62,7 +62,7 @@ $(LAYOUT_DIR)/9_eco.v: $(ECO_DEF)
 $(SPARES_DEF): flow/spares.tcl $(ECO_DEF)
 	$(call route_stage,flow/spares.tcl,$(ECO_DEF),10_spares)
 
-$(SPARES_NETS): $(SPARES_DEF)
+$(SPARES_NETS) $(LAYOUT_DIR)/10_spares_edit.v: $(SPARES_DEF)
 
 # Held route of the spare nets
 # Only the nets that $(SPARES_NETS) lists are routed, with every other net's

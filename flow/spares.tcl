@@ -556,6 +556,7 @@ puts "spares: [llength $groups] groups, $missed flops beyond reach"
 
 check_placement -verbose
 save_stage 10_spares_edit
+write_verilog -remove_cells {TAPCELL* FILLER*} $layout/10_spares_edit.v
 
 set nets [open $layout/10_spares_nets.txt w]
 puts $nets [join [concat $tie_nets [lsort -unique $leaf_nets]] \n]

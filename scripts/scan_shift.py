@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+SPARE_FLOP = re.compile(r"^spare_g\d+_sdfh_\d+$")
+SPARE_REASON = ("each has D, SI and SE tied low and its output open, is not stitched, "
+                "and comes into use only through a metal ECO")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S",
                    re.S)
 
@@ -116,12 +119,15 @@ class Netlist:
         for left, right in aliases:
             self.join(left, right)
         self.loads = {}
+        self.drivers = {}
         for name, (cell, pins) in instances.items():
             base = re.sub(r"_ASAP7_75t_\w+$", "", cell)
             outputs = self.cells[base]["outputs"] if base in self.cells else []
             for pin, net in pins.items():
                 if net and pin not in outputs:
                     self.loads.setdefault(self.find(net), []).append((name, pin))
+                elif net:
+                    self.drivers[self.find(net)] = (name, pin)
 
     def find(self, net):
         root = net
@@ -195,6 +201,26 @@ class Netlist:
             net = self.instances[instance][1][outputs[0]]
 
 
+def spare_flops(netlist):
+    """Spare flops, which stay outside the chains: their names, or a fault."""
+    spares = sorted(name for name in netlist.instances if SPARE_FLOP.match(name))
+    for name in spares:
+        cell, pins = netlist.instances[name]
+        for pin in ("D", "SI", "SE"):
+            driver = netlist.drivers.get(netlist.find(pins.get(pin, "")))
+            if driver is None or not netlist.instances[driver[0]][0].startswith("TIELO"):
+                return spares, f"spare flop {name} has {pin} on {pins.get(pin)}, not tied low"
+        output = pins.get("QN")
+        if output and netlist.loads.get(netlist.find(output)):
+            return spares, f"spare flop {name} drives {output}"
+    return spares, None
+
+
+def spare_line(spares):
+    names = f" ({spares[0]} to {spares[-1]})" if spares else ""
+    return f"spare flops outside the chains: {len(spares)}{names}; {SPARE_REASON}"
+
+
 def read_chain_list(path):
     chains = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -235,6 +261,16 @@ def prepare(arguments):
         plusargs += [f"+length{chain}={len(listed)}", f"+invert{chain}={inversions % 2}"]
         print(f"trace: chain {chain}, {chains[chain]['clock']}, {len(listed)} flops listed, {len(flops)} traced, "
               f"{inversions} inversions" + (f", {fault}" if fault else ""))
+    # spare flops: in no chain, and no chain reaches one
+    spares, fault = spare_flops(netlist)
+    if fault:
+        fail(fault)
+    stitched = set(spares) & {flop for chain in chains.values() for flop in chain["flops"]}
+    if stitched:
+        fail(f"spare flop {sorted(stitched)[0]} is in the chain list")
+    print(spare_line(spares))
+    (out / "spares.txt").write_text(spare_line(spares) + "\n")
+
     (out / "trace.json").write_text(json.dumps(summary, indent=1) + "\n")
     (out / "chains.f").write_text("\n".join(plusargs) + "\n")
 
@@ -273,6 +309,8 @@ def judge(arguments):
         faults.append("the bench did not pass every chain")
     for line in re.findall(r"^SCAN chain \d+: cycle .*$", log, re.M):
         print(line)
+    if (out / "spares.txt").exists():
+        print((out / "spares.txt").read_text().strip())
     if faults:
         for fault in faults:
             print(f"SCAN-SHIFT FAIL: {fault}")
@@ -292,11 +330,24 @@ def main():
     verdict.add_argument("--out", required=True)
     verdict.add_argument("--log", required=True)
     verdict.add_argument("--status", type=int, required=True)
+    listing = commands.add_parser("spares")
+    listing.add_argument("--netlist", required=True)
+    listing.add_argument("--cell-models", required=True)
     arguments = parser.parse_args()
     for name in ("netlist", "chains"):
-        if arguments.command == "prepare" and not Path(getattr(arguments, name)).exists():
+        if arguments.command in ("prepare", "spares") and hasattr(arguments, name) \
+                and not Path(getattr(arguments, name)).exists():
             fail(f"{getattr(arguments, name)} does not exist")
-    prepare(arguments) if arguments.command == "prepare" else judge(arguments)
+    if arguments.command == "spares":
+        instances, aliases = parse_netlist(arguments.netlist)
+        spares, fault = spare_flops(Netlist(instances, aliases, read_cell_models(arguments.cell_models)))
+        if fault:
+            fail(fault)
+        print(spare_line(spares))
+    elif arguments.command == "prepare":
+        prepare(arguments)
+    else:
+        judge(arguments)
 
 
 if __name__ == "__main__":
