@@ -1,4 +1,4 @@
-# ECO round on the routed design, fill, and the final DEF and netlist
+# ECO round on the routed design and fill, before the spare cells
 
 set ::clock_tree_built 1
 source $::env(LAYOUT_FLOW)/setup.tcl

@@ -1,4 +1,4 @@
-# Clock trees, routing and the ECO round, from the placed design to the final DEF, netlist and GDS
+# Clock trees, routing, the ECO round and the spare cells, from the placed design to the final DEF, netlist and GDS
 
 # These stages time SS and FF together and run pinned to their own cores. The tree, global and
 # detailed route run on 3 threads and the ECO round on 8: the router's results follow the thread
@@ -75,6 +75,8 @@ $(SPARES_SPLICED_DEF): scripts/splice_def.py $(SPARES_SCRATCH_DEF)
 $(FINAL_DEF): flow/held_finish.tcl $(SPARES_SPLICED_DEF)
 	$(call route_stage,flow/held_finish.tcl,$(SPARES_SPLICED_DEF),11_finish,HELD_STAGE=heulandite)
 
+$(LAYOUT_DIR)/9_eco.v: $(ECO_DEF)
+$(LAYOUT_DIR)/10_spares_nets.txt $(LAYOUT_DIR)/10_spares_edit.v: $(SPARES_EDITED_DEF)
 $(FINAL_NETLIST) $(LAYOUT_DIR)/heulandite.spef: $(FINAL_DEF)
 
 $(LAYOUT_DIR)/reports/heulandite.clocks.txt: flow/clock_report.tcl $(FINAL_DEF)
@@ -134,3 +136,28 @@ check-scan-buffers-fault: $(FINAL_DEF)
 .PHONY: check-scan-buffers check-scan-buffers-fault
 
 SIGNOFF_MORE_CHECKS += check-scan-buffers check-scan-buffers-fault
+
+# Spare groups of the final layout: count, area, reach, the flops' leaves and the tie loads.
+# The reach of 15 um keeps the round trip of a rewired spare within 20 ps at SS.
+SPARES_CHECK_DEF ?= $(FINAL_DEF)
+SPARES_LEFS = $(foreach vt,L R SL,$(LAYOUT_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARES_CHECK = $(PYTHON) scripts/check_spares.py --lef $(SPARES_LEFS) --reach-um 15 --leaf-um 3 --tie-pins 25
+
+check-spares: $(SPARES_CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)/spares
+	$(SPARES_CHECK) --def $(SPARES_CHECK_DEF) | tee $(CHECKS_DIR)/spares/report.txt
+
+# The check must fail once the groups within reach of one register in the west pin channel are taken out.
+SPARES_FAULT_REGISTER = u_crossbar.g_port\[3\].g_group\[2\].data_q\[25\]$$_DFF_P_
+
+check-spares-fault: $(SPARES_CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)/spares_fault
+	$(PYTHON) tests/cases/remove_spare_groups.py $(SPARES_CHECK_DEF) $(CHECKS_DIR)/spares_fault/removed.def \
+	  --register '$(SPARES_FAULT_REGISTER)'
+	if $(SPARES_CHECK) --def $(CHECKS_DIR)/spares_fault/removed.def > $(CHECKS_DIR)/spares_fault/report.txt; then \
+	  echo "spare check passed a layout without the groups near $(SPARES_FAULT_REGISTER)"; exit 1; fi
+	grep "^SPARES FAIL: [0-9]* flops beyond 15.0 um of a whole group" $(CHECKS_DIR)/spares_fault/report.txt
+
+.PHONY: check-spares check-spares-fault
+
+SIGNOFF_MORE_CHECKS += check-spares check-spares-fault
