@@ -58,8 +58,10 @@ $(ECO_DEF): flow/eco.tcl $(ROUTED_DEF)
 
 $(LAYOUT_DIR)/9_eco.v: $(ECO_DEF)
 
+$(LAYOUT_DIR)/reports/9_eco.hold_ends.tsv: $(ECO_DEF)
+
 # spare cells on free sites, every other cell locked
-$(SPARES_DEF): flow/spares.tcl $(ECO_DEF)
+$(SPARES_DEF): flow/spares.tcl $(ECO_DEF) $(LAYOUT_DIR)/reports/9_eco.hold_ends.tsv
 	$(call route_stage,flow/spares.tcl,$(ECO_DEF),10_spares)
 
 $(SPARES_NETS) $(LAYOUT_DIR)/10_spares_edit.v: $(SPARES_DEF)

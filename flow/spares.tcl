@@ -144,6 +144,7 @@ foreach inst [$block getInsts] {
     if {![info exists domain_of($net_name)]} {
         set domain_of($net_name) [clock_root $clock]
     }
+    set leaf_of([string map {\\ {}} [$inst getName]]) $net_name
     lassign [centre $inst] x y
     set index [llength $flops]
     lappend flops [list [$inst getName] $x $y $domain_of($net_name)]
@@ -152,9 +153,27 @@ foreach inst [$block getInsts] {
 }
 puts "spares: [llength $flops] flops"
 
+# Leaves that capture a path with little hold slack take no spare flop,
+# because the added sink delays the leaf and that comes off the hold slack
+# of every path it captures. A spare flop on the leaf of hub_reset took
+# sign-off's worst hold at FF from 10.35 to 9.96 ps, under its 10 ps aim.
+set hold_margin 15.0
+set tight_leaves {}
+set ends [open $layout/reports/9_eco.hold_ends.tsv]
+gets $ends
+while {[gets $ends line] >= 0} {
+    lassign [split $line \t] pin slack
+    set register [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {$slack < $hold_margin && [info exists leaf_of($register)]} {
+        dict set tight_leaves $leaf_of($register) $pin
+    }
+}
+close $ends
+puts "spares: [dict size $tight_leaves] leaves capture a path under $hold_margin ps of hold slack and take no spare flop"
+
 # leaf sinks by domain, binned the same way
 foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} continue
+    if {![string match clknet_leaf_* [$net getName]] || [dict exists $tight_leaves [$net getName]]} continue
     set domain [clock_root $net]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
