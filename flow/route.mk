@@ -59,7 +59,7 @@ $(ECO_DEF): flow/eco.tcl $(ROUTED_DEF)
 
 # Spare cells on free sites of the routed block, every other cell where it was. Only their tie nets
 # and the leaf nets that gained a spare flop are routed, with every other wire held, and spliced in.
-$(SPARES_EDITED_DEF): flow/spares.tcl $(ECO_DEF)
+$(SPARES_EDITED_DEF): flow/spares.tcl $(ECO_DEF) $(LAYOUT_DIR)/reports/9_eco.hold_ends.tsv
 	$(call route_stage,flow/spares.tcl,$(ECO_DEF),10_spares_edit)
 
 $(SPARES_SCRATCH_DEF): flow/held_route.tcl $(SPARES_EDITED_DEF)
@@ -78,6 +78,7 @@ $(FINAL_DEF): flow/held_finish.tcl $(SPARES_SPLICED_DEF)
 $(LAYOUT_DIR)/9_eco.v: $(ECO_DEF)
 $(LAYOUT_DIR)/10_spares_nets.txt $(LAYOUT_DIR)/10_spares_edit.v: $(SPARES_EDITED_DEF)
 $(FINAL_NETLIST) $(LAYOUT_DIR)/heulandite.spef: $(FINAL_DEF)
+$(LAYOUT_DIR)/reports/9_eco.hold_ends.tsv: $(ECO_DEF)
 
 $(LAYOUT_DIR)/reports/heulandite.clocks.txt: flow/clock_report.tcl $(FINAL_DEF)
 	$(call clock_report,$(FINAL_DEF),$@)
