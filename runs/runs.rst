@@ -57,6 +57,9 @@ s2           route          +69 / n/a       0          n/a   n/a          0     
 r3           route          +3 / +195       0          +12.8 n/a          80    9,157     scan_ports_1.rst
 r4           ECO, route     +30 / +222      0          +13.7 26% of die   0     9,244     scan_ports_1.rst
 route-4t     route          +23 / +222      0          +13.7 26% of die   0     9,235     clock_tree_2.rst
+spares-1     spare edit     n/a             n/a        n/a   n/a          n/a   9,359     spares_1.rst
+spares-r1    spare route    +43             0          +9.96 n/a          0     9,359     spares_1.rst
+spares-r2    spare route    +43             0          +10.3 n/a          0     9,359     spares_1.rst
 ============ ============== =============== ========== ===== ============ ===== ========= ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
@@ -85,3 +88,9 @@ which stopped at about 80 routing violations), and r4 is r2 with the buffers mov
 round. route-4t is the detailed route of r4's global route (the release's, byte for byte) again at
 four threads instead of three: 0 violations and a DEF byte-identical to the three-thread one. Overflow given as a share of the die is the router's share of gcells asking more than
 detailed routing can fill.
+
+The spares rows: spares-1 is the spare stage's edit of release 2.1's final layout. spares-r1 and
+spares-r2 are plain incremental routes of it in a scratch copy, judged by sign-off's routing,
+slack, clocks and electrical checks at 900 MHz, before and after spare flops were kept off the
+leaves that capture a path with little hold slack. Their cell area is the flow's count, which
+leaves out the tie cells.
