@@ -14,6 +14,14 @@ if {$faults > 0} {
 detailed_route -check_only -output_drc $layout/reports/$stage.drc.rpt
 check_placement -verbose
 
+# Spare cells stay as they are through every later step; DEF does not
+# carry the mark, so it is set again here.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # The DEF goes out before extraction, which drops the router's patches.
 save_stage $stage
 write_verilog -remove_cells {TAPCELL* FILLER*} $layout/$stage.v

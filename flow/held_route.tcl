@@ -73,5 +73,20 @@ puts "held route: $held nets held as special wiring"
 # route the listed nets alone
 set_routing_layers -signal $::env(HELD_ROUTE_LAYERS)
 global_route -allow_congestion
-detailed_route -no_timing -output_drc $::env(HELD_ROUTE_OUT).drc.rpt
+set iterations {}
+if {[info exists ::env(HELD_ROUTE_END_ITER)]} {
+    set iterations [list -droute_end_iter $::env(HELD_ROUTE_END_ITER)]
+}
+detailed_route -no_timing -output_drc $::env(HELD_ROUTE_OUT).drc.rpt {*}$iterations
+set violations 0
+set report [open $::env(HELD_ROUTE_OUT).drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+}
+close $report
+if {$violations > 0} {
+    error "held route: $violations violations left"
+}
 write_def $::env(HELD_ROUTE_OUT)

@@ -59,12 +59,46 @@ $(ECO_DEF): flow/eco.tcl $(ROUTED_DEF)
 
 # Spare cells on free sites of the routed block, every other cell where it was. Only their tie nets
 # and the leaf nets that gained a spare flop are routed, with every other wire held, and spliced in.
-$(SPARES_EDITED_DEF): flow/spares.tcl $(ECO_DEF) $(LAYOUT_DIR)/reports/9_eco.hold_ends.tsv
-	$(call route_stage,flow/spares.tcl,$(ECO_DEF),10_spares_edit)
+# The placement keeps each tied pin under a free M2 track and each piece under a free M2 run, but the
+# router alone knows every way into a pin. Where it finds none, or leaves a violation on a group's tie
+# net, the places of those cells are barred and the spares are placed again, up to SPARES_TRIES times.
+SPARES_TRIES ?= 8
+SPARES_ROUTE_ITERATIONS ?= 24
+SPARES_BARRED := $(LAYOUT_DIR)/10_spares_barred.txt
 
-$(SPARES_SCRATCH_DEF): flow/held_route.tcl $(SPARES_EDITED_DEF)
-	$(call route_stage,flow/held_route.tcl,$(SPARES_EDITED_DEF),10_spares_route,HELD_ROUTE_NETS=$(LAYOUT_DIR)/10_spares_nets.txt \
-	  HELD_ROUTE_LAYERS=M2-M7 HELD_ROUTE_OUT=$@)
+# the lines of one net's entry in a DEF: $(1) net, $(2) DEF
+net_entry = awk -v net=$(1) '$$1 == "-" && $$2 == net { inside = 1 } inside { print } inside && /;$$/ { exit }' $(2)
+
+$(SPARES_SCRATCH_DEF) $(SPARES_EDITED_DEF): flow/spares.tcl flow/held_route.tcl $(ECO_DEF) \
+  $(LAYOUT_DIR)/reports/9_eco.hold_ends.tsv
+	mkdir -p $(LAYOUT_DIR)/logs
+	rm -f $(SPARES_BARRED) $(SPARES_SCRATCH_DEF)
+	touch $(SPARES_BARRED)
+	for try in $$(seq $(SPARES_TRIES)); do \
+	  LAYOUT_INPUT=$(ECO_DEF) LAYOUT_THREADS=$(ROUTE_THREADS) LAYOUT_CORNERS="$(ROUTE_CORNERS)" SPARES_BARRED=$(SPARES_BARRED) \
+	    $(ROUTE_RUN) flow/spares.tcl > $(LAYOUT_DIR)/logs/10_spares_edit.log 2>&1 \
+	    || { tail -30 $(LAYOUT_DIR)/logs/10_spares_edit.log; exit 1; }; \
+	  rm -f $(SPARES_SCRATCH_DEF).drc.rpt; \
+	  LAYOUT_INPUT=$(SPARES_EDITED_DEF) LAYOUT_THREADS=$(ROUTE_THREADS) HELD_ROUTE_NETS=$(LAYOUT_DIR)/10_spares_nets.txt \
+	    HELD_ROUTE_END_ITER=$(SPARES_ROUTE_ITERATIONS) \
+	    HELD_ROUTE_LAYERS=M2-M7 HELD_ROUTE_OUT=$(SPARES_SCRATCH_DEF) $(ROUTE_RUN) flow/held_route.tcl \
+	    > $(LAYOUT_DIR)/logs/10_spares_route.log 2>&1 && break; \
+	  { grep -o "No access point for spare_[^/ ]*" $(LAYOUT_DIR)/logs/10_spares_route.log | awk '{print $$5}' || true; \
+	    { grep -o "inst:spare_g[0-9]*_[a-z0-9_]*" $(SPARES_SCRATCH_DEF).drc.rpt 2>/dev/null || true; } | sed 's/inst://'; \
+	    { grep -o "net:spare_g[0-9]*_tie_[0-9]*" $(SPARES_SCRATCH_DEF).drc.rpt 2>/dev/null || true; } | sed 's/net://' | sort -u \
+	    | while read tie; do $(call net_entry,$$tie,$(SPARES_EDITED_DEF)) | grep -o "( spare_g[0-9]*_[a-z0-9_]* " \
+	      | awk '{print $$2}' || true; done; \
+	    { grep -o "net:clknet_leaf_[^ ]*" $(SPARES_SCRATCH_DEF).drc.rpt 2>/dev/null || true; } | sed 's/net://' | sort -u \
+	    | while read leaf; do $(call net_entry,$$leaf,$(SPARES_EDITED_DEF)) | grep -o "spare_g[0-9]*_sdfh_0" || true; done; \
+	  } | sort -u > $(LAYOUT_DIR)/10_spares_refused.txt; \
+	  [ -s $(LAYOUT_DIR)/10_spares_refused.txt ] || { tail -30 $(LAYOUT_DIR)/logs/10_spares_route.log; exit 1; }; \
+	  echo "spares: try $$try, the router refused $$(paste -sd' ' $(LAYOUT_DIR)/10_spares_refused.txt)"; \
+	  awk 'NR == FNR { refused[$$1] = 1; next } $$1 == "-" && ($$2 in refused) && match($$0, /\( [0-9]+ [0-9]+ \)/) \
+	    { print substr($$0, RSTART + 2, RLENGTH - 4) }' \
+	    $(LAYOUT_DIR)/10_spares_refused.txt $(SPARES_EDITED_DEF) >> $(SPARES_BARRED); \
+	done
+	test -s $(SPARES_SCRATCH_DEF) || { echo "spares: no placement routed in $(SPARES_TRIES) tries"; exit 1; }
+	echo "spares: routed with $$(wc -l < $(SPARES_BARRED)) places barred"
 
 $(SPARES_SPLICED_DEF): scripts/splice_def.py $(SPARES_SCRATCH_DEF)
 	$(PYTHON) scripts/splice_def.py --edited $(SPARES_EDITED_DEF) --routed $(SPARES_SCRATCH_DEF) \

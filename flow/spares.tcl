@@ -8,28 +8,39 @@ set dbu [$block getDbUnitsPerMicron]
 file mkdir $layout/reports
 
 # Reach of a group, from a flop's centre to the group's centre, Manhattan (um).
-# Placement aims inside it so that a group split over rows still reaches.
+# The hub-side registers have no free site within 12 um, the reach of a
+# drive-2 driver at 20 ps, so the groups are planned at 15 um, where a fix
+# behind a weak driver needs a few ps more slack. Placement aims inside it
+# so that a group split over rows still reaches.
 set reach 15.0
 set aim_reach 13.5
 
-# how far a group's pieces and its flop's leaf may lie (um)
+# how far a group's pieces may lie from its anchor, tried in turn, and its
+# flop from a sink of its leaf (um)
 set piece_reach 4.0
+set piece_spreads {4.0 6.0}
 set leaf_reach 3.0
 
 # group contents in row order
 set group_cells {
-    sdfh_0 SDFHx1 inv_0 INVx1 inv_1 INVx1 nand2_0 NAND2x1 nand2_1 NAND2x1 tielo_0 TIELOx1
-    nor2_0 NOR2x1 nor2_1 NOR2x1 xor2_0 XOR2x1 aoi21_0 AOI21x1 oai21_0 OAI21x1 ao22_0 AO22x1
+    sdfh_0 SDFHx1 inv_0 INVx1 inv_1 INVx2 nand2_0 NAND2x1 nand2_1 NAND2x2 tielo_0 TIELOx1
+    nor2_0 NOR2x1 nor2_1 NOR2x2 xor2_0 XOR2x1 aoi21_0 AOI21x1 oai21_0 OAI21x1 ao22_0 AO22x1
 }
-# A group goes on one run where it can, else in pieces on nearby rows.
+# A group goes on one run where it can, else in pieces on nearby rows. Each
+# piece takes a tie-low cell of its own at its end, so that the tie net
+# stays inside the piece, under the free M2 run that the piece is given:
+# one tie net for a whole group spread over five pieces needed routes that
+# the held wires did not leave room for.
 # Parts of the pin channels have no free run longer than about 1.8 um, so
-# groups there take four or five pieces.
+# groups there take four or five pieces, and beside the scoreboard's queue
+# the free sites that a router can still reach come one cell at a time.
 set piece_cuts {
-    {{sdfh_0 inv_0 inv_1 nand2_0 nand2_1 tielo_0 nor2_0 nor2_1 xor2_0 aoi21_0 oai21_0 ao22_0}}
-    {{sdfh_0 inv_0 inv_1 nand2_0 nand2_1 tielo_0} {nor2_0 nor2_1 xor2_0 aoi21_0 oai21_0 ao22_0}}
-    {{sdfh_0} {inv_0 inv_1 nand2_0 nand2_1 tielo_0 nor2_0 nor2_1} {xor2_0 aoi21_0 oai21_0 ao22_0}}
-    {{sdfh_0} {inv_0 inv_1 nand2_0 nand2_1 tielo_0} {nor2_0 nor2_1 xor2_0} {aoi21_0 oai21_0 ao22_0}}
-    {{sdfh_0} {inv_0 inv_1 tielo_0 nand2_0} {nand2_1 nor2_0 nor2_1} {xor2_0 aoi21_0} {oai21_0 ao22_0}}
+    {{sdfh_0 inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1 xor2_0 aoi21_0 oai21_0 ao22_0}}
+    {{sdfh_0 inv_0 inv_1 nand2_0 nand2_1} {nor2_0 nor2_1 xor2_0 aoi21_0 oai21_0 ao22_0}}
+    {{sdfh_0} {inv_0 inv_1 nand2_0 nand2_1 nor2_0 nor2_1} {xor2_0 aoi21_0 oai21_0 ao22_0}}
+    {{sdfh_0} {inv_0 inv_1 nand2_0 nand2_1} {nor2_0 nor2_1 xor2_0} {aoi21_0 oai21_0 ao22_0}}
+    {{sdfh_0} {inv_0 inv_1 nand2_0} {nand2_1 nor2_0 nor2_1} {xor2_0 aoi21_0} {oai21_0 ao22_0}}
+    {{sdfh_0} {inv_0} {inv_1} {nand2_0} {nand2_1} {nor2_0} {nor2_1} {xor2_0} {aoi21_0} {oai21_0} {ao22_0}}
 }
 
 # Masters: LVT, in both the LEF and the SS Liberty, and none that synthesis is barred from.
@@ -49,8 +60,13 @@ foreach {cell base} $group_cells {
 }
 
 # The SS LVT Liberty gives TIELOx1 no max_fanout or max_capacitance, and the
-# limits set no max_fanout, so one tie cell takes every tied pin of its group.
+# limits set no max_fanout, so a tie cell could take every tied pin of its
+# group; each piece has one anyway.
 set tie_pin_limit 25
+for {set piece_index 1} {$piece_index < 12} {incr piece_index} {
+    set master(tielo_$piece_index) $master(tielo_0)
+    set width(tielo_$piece_index) $width(tielo_0)
+}
 
 # lock every existing cell
 set locations {}
@@ -245,6 +261,231 @@ proc free_sites {} {
 }
 set sites_before [free_sites]
 
+# Pin access. The routed nets stay where they are, so a spare's tied pin
+# must find an M2 track over it that no wire or via of another net blocks:
+# a via there needs 32 nm clear of M2 along the track and 27 nm across it.
+set m2 [[ord::get_db_tech] findLayer M2]
+set m2_tracks [[$block findTrackGrid $m2] getGridY]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            if {[[$shape getTechVia] getName] ni {VIA12 VIA23}} continue
+        } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+            continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set bx [expr {[$shape xMin] / $dbu}]} {$bx <= [$shape xMax] / $dbu} {incr bx} {
+            lappend m2_bins([expr {[$shape yMin] / $row_height}],$bx) $box
+            lappend m2_bins([expr {[$shape yMax] / $row_height}],$bx) $box
+        }
+    }
+}
+
+# M1 pin shapes of each spare master that the route must reach, in the
+# master's own frame
+foreach {cell base} $group_cells {
+    set pin_boxes($cell) {}
+    foreach mterm [$master($cell) getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "OUTPUT" && ![string match tielo_* $cell]} continue
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M1"} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        lappend pin_boxes($cell) $boxes
+    }
+}
+
+# M2 that a master draws itself (the scan flop has pins and blockages on
+# M2), which no routed wire may touch
+foreach {cell base} $group_cells {
+    set own_m2($cell) {}
+    set shapes_of_master {}
+    foreach mterm [$master($cell) getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            lappend shapes_of_master {*}[$mpin getGeometry]
+        }
+    }
+    lappend shapes_of_master {*}[$master($cell) getObstructions]
+    foreach box $shapes_of_master {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+            lappend own_m2($cell) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+for {set piece_index 1} {$piece_index < 12} {incr piece_index} {
+    set pin_boxes(tielo_$piece_index) $pin_boxes(tielo_0)
+    set own_m2(tielo_$piece_index) $own_m2(tielo_0)
+}
+
+# No routed M2 within the spacing of a box: 18 nm across the tracks, and
+# 45 nm along them, where the rules of line ends ask for more.
+proc m2_box_clear {x0 y0 x1 y1} {
+    set row0 [expr {$y0 / $::row_height}]
+    set row1 [expr {$y1 / $::row_height}]
+    for {set row $row0} {$row <= $row1} {incr row} {
+        for {set bin [expr {$x0 / $::dbu - 1}]} {$bin <= $x1 / $::dbu + 1} {incr bin} {
+            if {![info exists ::m2_bins($row,$bin)]} continue
+            foreach box $::m2_bins($row,$bin) {
+                lassign $box bx0 by0 bx1 by1
+                if {$x1 + 45 > $bx0 && $x0 - 45 < $bx1 && $y1 + 18 > $by0 && $y0 - 18 < $by1} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+proc m2_free {x y} {
+    if {[info exists ::m2_free_at($x,$y)]} {
+        return $::m2_free_at($x,$y)
+    }
+    set ::m2_free_at($x,$y) [m2_clear $x $y]
+    return $::m2_free_at($x,$y)
+}
+
+proc m2_clear {x y} {
+    set row [expr {$y / $::row_height}]
+    set bin [expr {$x / $::dbu}]
+    foreach key [list $row,$bin $row,[expr {$bin - 1}] $row,[expr {$bin + 1}]] {
+        if {![info exists ::m2_bins($key)]} continue
+        foreach box $::m2_bins($key) {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 - 32 && $x < $x1 + 32 && $y > $y0 - 27 && $y < $y1 + 27} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# no M2 of another net near a run of track y from x0 to x1
+proc m2_run_clear {x0 x1 y} {
+    set row [expr {$y / $::row_height}]
+    for {set bin [expr {$x0 / $::dbu - 1}]} {$bin <= $x1 / $::dbu + 1} {incr bin} {
+        if {![info exists ::m2_bins($row,$bin)]} continue
+        foreach box $::m2_bins($row,$bin) {
+            lassign $box bx0 by0 bx1 by1
+            if {$x1 > $bx0 - 32 && $x0 < $bx1 + 32 && $y > $by0 - 27 && $y < $by1 + 27} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# whether every pin of a piece placed at x in row y has a free track over it
+# Places where the router found no way into a spare's pin on an earlier
+# try of this stage, as x and y of the cell's origin: no spare goes there.
+if {[info exists ::env(SPARES_BARRED)] && [file exists $::env(SPARES_BARRED)]} {
+    set handle [open $::env(SPARES_BARRED)]
+    foreach {bx by} [read $handle] {
+        lappend barred_places($by) $bx
+    }
+    close $handle
+}
+
+proc barred {piece x y} {
+    if {![info exists ::barred_places($y)]} {
+        return 0
+    }
+    foreach cell $piece {
+        foreach bx $::barred_places($y) {
+            if {$bx >= $x && $bx < $x + $::width($cell)} {
+                return 1
+            }
+        }
+        incr x $::width($cell)
+    }
+    return 0
+}
+
+proc piece_reachable {piece x y} {
+    if {[barred $piece $x $y]} {
+        return 0
+    }
+    set key [join $piece ,]@$x,$y
+    if {![info exists ::reachable($key)]} {
+        set ::reachable($key) [pins_reachable $piece $x $y]
+    }
+    return $::reachable($key)
+}
+
+proc pins_reachable {piece x y} {
+    set flipped [expr {$::row_orient($y) in {FS MX}}]
+
+    # A free M2 track along the whole piece lets the tie net join its pins
+    # without leaving the piece.
+    set end $x
+    foreach cell $piece {
+        incr end $::width($cell)
+    }
+    set corridor 0
+    foreach track $::m2_tracks {
+        if {$track <= $y || $track >= $y + $::row_height} continue
+        if {[m2_run_clear $x $end $track]} {
+            set corridor 1
+            break
+        }
+    }
+    if {!$corridor} {
+        return 0
+    }
+    set left $x
+    foreach cell $piece {
+        foreach box $::own_m2($cell) {
+            lassign $box bx0 by0 bx1 by1
+            if {$flipped} {
+                set height [$::master($cell) getHeight]
+                lassign [list [expr {$height - $by1}] [expr {$height - $by0}]] by0 by1
+            }
+            if {![m2_box_clear [expr {$left + $bx0}] [expr {$y + $by0}] [expr {$left + $bx1}] [expr {$y + $by1}]]} {
+                return 0
+            }
+        }
+        incr left $::width($cell)
+    }
+    foreach cell $piece {
+        foreach pin $::pin_boxes($cell) {
+            if {![pin_reachable $cell $pin $x $y $flipped]} {
+                return 0
+            }
+        }
+        incr x $::width($cell)
+    }
+    return 1
+}
+
+# A pin is reached where any of its shapes has a free track over it.
+proc pin_reachable {cell boxes x y flipped} {
+    foreach box $boxes {
+        lassign $box px0 py0 px1 py1
+        if {$flipped} {
+            set height [$::master($cell) getHeight]
+            lassign [list [expr {$height - $py1}] [expr {$height - $py0}]] py0 py1
+        }
+        set pin_x [expr {$x + ($px0 + $px1) / 2}]
+        foreach track $::m2_tracks {
+            if {$track < $y + $py0 || $track > $y + $py1} continue
+            if {[m2_free $pin_x $track]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Pieces of a group near an anchor, on the free runs as they stand. The
 # flop goes first and must land within leaf_reach of a sink of its domain,
 # unless the group is to have no flop. Returns the cells with their
@@ -263,11 +504,13 @@ proc place_group {ax ay domain with_flop} {
         set placed {}
         set leaf {}
         set failed 0
+        set piece_index 0
         foreach piece $pieces {
             if {!$with_flop} {
                 set piece [lsearch -all -inline -not $piece sdfh_0]
             }
             if {![llength $piece]} continue
+            lappend piece tielo_$piece_index
             set piece_width 0
             foreach cell $piece {
                 incr piece_width $::width($cell)
@@ -282,6 +525,22 @@ proc place_group {ax ay domain with_flop} {
                     set x [expr {$ax_dbu - $piece_width / 2}]
                     set x [expr {$x0 + round(double($x - $x0) / $::site_width) * $::site_width}]
                     set x [expr {min(max($x, $x0), $x1 - $piece_width)}]
+
+                    # the nearest place in the run whose pins the router can reach
+                    set start $x
+                    set x {}
+                    for {set step 0} {$step * $::site_width <= $reach_dbu} {incr step} {
+                        foreach side {-1 1} {
+                            set trial_x [expr {$start + $side * $step * $::site_width}]
+                            if {$trial_x < $x0 || $trial_x > $x1 - $piece_width} continue
+                            if {[piece_reachable $piece $trial_x $y]} {
+                                set x $trial_x
+                                break
+                            }
+                        }
+                        if {$x ne ""} break
+                    }
+                    if {$x eq ""} continue
                     set distance [expr {abs($x + $piece_width / 2 - $ax_dbu) + $dy}]
                     if {$distance > $reach_dbu || $distance >= $best_distance} continue
                     set sink {}
@@ -313,9 +572,10 @@ proc place_group {ax ay domain with_flop} {
             }
             dict set trial $y [lreplace [dict get $trial $y] $index $index {*}$rest]
             foreach cell $piece {
-                lappend placed [list $cell $x $y]
+                lappend placed [list $cell $x $y $piece_index]
                 incr x $::width($cell)
             }
+            incr piece_index
         }
         if {!$failed} {
             return [list $placed $trial $leaf]
@@ -381,8 +641,9 @@ foreach region {hub central pin0 pin1 pin2 pin3 gap other} {
         lassign [lindex $flops $seed] seed_name sx sy domain
 
         set anchors {}
-        for {set dx -13} {$dx <= 13} {incr dx} {
-            for {set dy -13} {$dy <= 13} {incr dy} {
+        set span [expr {int($aim_reach)}]
+        for {set dx -$span} {$dx <= $span} {incr dx} {
+            for {set dy -$span} {$dy <= $span} {incr dy} {
                 if {abs($dx) + abs($dy) > $aim_reach} continue
                 set ax [expr {$sx + $dx}]
                 set ay [expr {$sy + $dy}]
@@ -395,14 +656,18 @@ foreach region {hub central pin0 pin1 pin2 pin3 gap other} {
         set anchors [lsort -integer -decreasing -index 2 [lsort -real -index 3 $anchors]]
 
         set result {}
-        foreach with_flop {1 0} {
-            foreach anchor $anchors {
-                lassign $anchor ax ay
-                set result [place_group $ax $ay $domain $with_flop]
-                if {![llength $result]} continue
-                lassign [group_centre [lindex $result 0]] gx gy
-                if {abs($gx - $sx) + abs($gy - $sy) <= $reach} break
-                set result {}
+        foreach spread $piece_spreads {
+            set piece_reach $spread
+            foreach with_flop {1 0} {
+                foreach anchor $anchors {
+                    lassign $anchor ax ay
+                    set result [place_group $ax $ay $domain $with_flop]
+                    if {![llength $result]} continue
+                    lassign [group_centre [lindex $result 0]] gx gy
+                    if {abs($gx - $sx) + abs($gy - $sy) <= $reach} break
+                    set result {}
+                }
+                if {[llength $result]} break
             }
             if {[llength $result]} break
         }
@@ -484,32 +749,39 @@ foreach group $groups {
     lassign $group name region home domain gx gy placed leaf
     set insts {}
     set rows {}
+    set piece_of {}
     foreach entry $placed {
-        lassign $entry cell x y
+        lassign $entry cell x y piece_index
         set inst [odb::dbInst_create $block $master($cell) spare_${name}_$cell]
         $inst setOrient $row_orient($y)
         $inst setLocation $x $y
         $inst setPlacementStatus LOCKED
         dict set insts $cell $inst
+        dict set piece_of $cell $piece_index
         dict set rows $y 1
     }
 
-    # every input but the flop's clock tied low
-    set tie_net [odb::dbNet_create $block spare_${name}_tie]
-    [[dict get $insts tielo_0] findITerm L] connect $tie_net
-    set tied 0
+    # every input but the flop's clock tied low, to the tie cell of its piece
     dict for {cell inst} $insts {
+        if {![string match tielo_* $cell]} continue
+        set tie_net [odb::dbNet_create $block spare_${name}_tie_[dict get $piece_of $cell]]
+        [$inst findITerm L] connect $tie_net
+        lappend tie_nets [$tie_net getName]
+    }
+    dict for {cell inst} $insts {
+        set tie_net [$block findNet spare_${name}_tie_[dict get $piece_of $cell]]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
                 $iterm connect $tie_net
-                incr tied
             }
         }
     }
-    if {$tied > $tie_pin_limit} {
-        error "spare group $name ties $tied pins to one cell, over $tie_pin_limit"
+    foreach tie_net [lsearch -all -inline $tie_nets spare_${name}_tie_*] {
+        set tied [expr {[llength [[$block findNet $tie_net] getITerms]] - 1}]
+        if {$tied > $tie_pin_limit} {
+            error "spare tie net $tie_net ties $tied pins to one cell, over $tie_pin_limit"
+        }
     }
-    lappend tie_nets spare_${name}_tie
 
     # flop clocked from the nearest leaf of its domain
     set leaf_name -

@@ -8,10 +8,17 @@ import sys
 
 # cells of a group and the function each one gives
 GROUP = {
-    "inv_0": "INVx1", "inv_1": "INVx1", "nand2_0": "NAND2x1", "nand2_1": "NAND2x1",
-    "nor2_0": "NOR2x1", "nor2_1": "NOR2x1", "xor2_0": "XOR2x1", "aoi21_0": "AOI21x1",
+    "inv_0": "INVx1", "inv_1": "INVx2", "nand2_0": "NAND2x1", "nand2_1": "NAND2x2",
+    "nor2_0": "NOR2x1", "nor2_1": "NOR2x2", "xor2_0": "XOR2x1", "aoi21_0": "AOI21x1",
     "oai21_0": "OAI21x1", "ao22_0": "AO22x[12]", "sdfh_0": "SDFHx1", "tielo_0": "TIELOx1",
 }
+# every piece of a group has a tie cell of its own: tielo_0, tielo_1 and so on
+TIE = re.compile(r"^tielo_\d+$")
+
+
+def kind(cell):
+    """The master pattern of a group's cell, or None."""
+    return "TIELOx1" if TIE.match(cell) else GROUP.get(cell)
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC)")
 SPARE = re.compile(r"^spare_(g\d+)_(\w+)$")
 OUTPUT_PINS = {"Y", "QN", "GCLK", "L", "H", "Q"}
@@ -133,7 +140,7 @@ def main():
         if not match:
             continue
         group, cell = match.groups()
-        if cell not in GROUP or not re.fullmatch(GROUP[cell] + "_ASAP7_75t_L", master):
+        if kind(cell) is None or not re.fullmatch(kind(cell) + "_ASAP7_75t_L", master):
             fail(f"{name} is a {master}, not a spare cell of the group")
         groups[group][cell] = name
     if len(groups) < args.min_groups:
@@ -143,7 +150,7 @@ def main():
     area = 0.0
     for group in groups.values():
         for cell, name in group.items():
-            functions[GROUP[cell].replace("x[12]", "")] += 1
+            functions[kind(cell).replace("x[12]", "")] += 1
             width, height = sizes[components[name][0]]
             area += width * height
 
@@ -151,22 +158,23 @@ def main():
     faults = []
     tie_load = {}
     for group_name, group in sorted(groups.items()):
-        tie = group.get("tielo_0")
-        if tie is None or "L" not in pins[tie]:
+        ties = [name for cell, name in group.items() if TIE.match(cell) and "L" in pins[name]]
+        if not ties:
             faults.append(f"{group_name} has no tie cell driving a net")
             continue
-        tie_net = pins[tie]["L"]
-        tie_load[tie] = sum(1 for inst, pin in nets[tie_net] if inst != tie)
+        tie_nets = {pins[tie]["L"] for tie in ties}
+        for tie in ties:
+            tie_load[tie] = sum(1 for inst, pin in nets[pins[tie]["L"]] if inst != tie)
         for cell, name in group.items():
-            if cell == "tielo_0":
+            if TIE.match(cell):
                 continue
             for pin, net in pins[name].items():
                 if pin in OUTPUT_PINS:
                     faults.append(f"{name} output {pin} drives {net}")
-                elif pin != "CLK" and net != tie_net:
-                    faults.append(f"{name} input {pin} is on {net}, not on its group's tie net")
-            expected_inputs = {"INVx1": 1, "NAND2x1": 2, "NOR2x1": 2, "XOR2x1": 2, "AOI21x1": 3,
-                               "OAI21x1": 3, "AO22x[12]": 4, "SDFHx1": 3}[GROUP[cell]]
+                elif pin != "CLK" and net not in tie_nets:
+                    faults.append(f"{name} input {pin} is on {net}, not on a tie net of its group")
+            expected_inputs = {"INVx1": 1, "INVx2": 1, "NAND2x1": 2, "NAND2x2": 2, "NOR2x1": 2, "NOR2x2": 2,
+                               "XOR2x1": 2, "AOI21x1": 3, "OAI21x1": 3, "AO22x[12]": 4, "SDFHx1": 3}[kind(cell)]
             tied = sum(1 for pin, net in pins[name].items() if pin not in OUTPUT_PINS and pin != "CLK")
             if tied != expected_inputs:
                 faults.append(f"{name} has {tied} tied inputs, expected {expected_inputs}")
@@ -244,7 +252,8 @@ def main():
 
     # Reach: a group serves a register of its own clock domain, and a group
     # without a flop serves either, since only its gates are of use.
-    whole = [name for name, group in groups.items() if set(group) >= set(GROUP) - {"sdfh_0"}]
+    whole = [name for name, group in groups.items()
+             if set(group) >= set(GROUP) - {"sdfh_0", "tielo_0"} and any(TIE.match(cell) for cell in group)]
     bins = collections.defaultdict(list)
     size = args.reach_um
     for name in whole:
