@@ -176,7 +176,7 @@ SIGNOFF_MORE_CHECKS += check-scan-buffers check-scan-buffers-fault
 # The reach of 15 um keeps the round trip of a rewired spare within 20 ps at SS.
 SPARES_CHECK_DEF ?= $(FINAL_DEF)
 SPARES_LEFS = $(foreach vt,L R SL,$(LAYOUT_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SPARES_CHECK = $(PYTHON) scripts/check_spares.py --lef $(SPARES_LEFS) --reach-um 15 --leaf-um 3 --tie-pins 25
+SPARES_CHECK = $(PYTHON) scripts/check_spares.py --lef $(SPARES_LEFS) --reach-um 15 --leaf-um 3 --tie-pins 25 --spread-um 9
 
 check-spares: $(SPARES_CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)/spares
