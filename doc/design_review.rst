@@ -543,8 +543,12 @@ layout or of the spare script are open until that run exists.
      - Python model cases with chosen and random kind-3 fields while a die
        is open; the message model with a no-op decoded as a page, which
        fails on the credit sum (``make model-eco2-messages-noop-page``);
-       the ECO bench's random kind-3 case with the credit count; the
-       equivalence run of the ECO netlist
+       the equivalence run between the base's final netlist and the
+       patched synthesized netlist over all 28,372 compare points, in which
+       only the length and rule flags differ, and the ECO's final netlist
+       found equivalent at every point (run eco2-a); the ECO bench's
+       random kind-3 case with the credit count, which has no recorded run
+       yet
    * - H2
      - "A kind 3 while a page waits at the parser for a slot" cannot
        happen: a waiting page holds the parser with its first data beat, so
@@ -569,11 +573,18 @@ layout or of the spare script are open until that run exists.
      - The reach is derived for the round trip with the added load from
        the SS Liberty and the platform's wire values: 12 um for 20 ps from
        a drive-2 driver, about 7 um from drive 1, and 15 um only from drive
-       3 or more. Groups are counted by covering every flop at that reach,
-       region by region. The ECO script reads the base's 900 MHz SS slack on
-       every path it touches before it picks a spare.
-     - The spare script's reach and count on the base; sign-off timing of
-       both ECO configurations
+       3 or more. Groups are counted by covering every flop region by
+       region, at 15 um, because at 12 um the hub-side registers found no
+       place, so a fix behind a weak driver needs more slack than 20 ps.
+       The ECO script reads the base's 900 MHz SS slack on every path it
+       touches before it picks a spare.
+     - The spare check on the base's final layout: 89 groups, every flop
+       within 14.77 um of a group at a reach of 15 um, to which the groups
+       moved because 12 um left the hub-side registers without a place
+       (runs spares-e and spares-f); the ECO script's slack reading, 468.6
+       and 407.1 ps at SS on the two changed paths, with spares 3.3 and
+       5.7 um away (run eco2-a); sign-off timing of both ECO
+       configurations, not yet run
    * - H4
      - A spare flop with its clock pin tied cannot be brought into use in
        metal: joining it to the nearest leaf adds up to 30 um of wire to a
@@ -586,9 +597,13 @@ layout or of the spare script are open until that run exists.
        the flop is outside the chains. A fix that needs another enable uses
        the group's AO22 as a hold mux. Groups with no leaf near have no
        flop and are listed.
-     - Sign-off's clocks check on the base; the spare script's list of
-       flops and leaves; the scan shift and four-state reset checks, which
-       name the spare flops as outside the chains
+     - Sign-off's clocks check, so far on trial routes of the first spare
+       edit only (runs spares-r1 and spares-r2); the spare check on the
+       base's final layout: 76 spare flops, the worst 2.21 um from its
+       leaf's nearest sink, and the 13 groups without a flop listed (run
+       spares-f); the scan shift and four-state reset checks, which name
+       the spare flops as outside the chains and ran on the first spare
+       edit, not yet on the final layout
    * - H5
      - A group as listed has twelve cells, not about ten, and one tie-low
        cell would drive every tied pin of its group.
@@ -597,9 +612,14 @@ layout or of the spare script are open until that run exists.
        has no capacitance or fanout limit in the Liberty and the limits set
        none, so each tie net is held to the 46.08 fF that the library gives
        its drive-1 outputs. A group's 25 tied pins load it with about
-       27 fF, so one tie cell a group is enough.
-     - Sign-off's electrical check on the base; the spare script's tie-net
-       loads
+       27 fF, so one tie cell a group would do; the layout gives each piece
+       of a group a tie cell of its own, so that the tie nets can be routed
+       among the held wires (run spares-d).
+     - Sign-off's electrical check, so far on trial routes of the first
+       spare edit only (runs spares-r1 and spares-r2); the spare check's
+       tie loads on the base's final layout, at most 25 pins on one tie
+       cell, with a tie cell for each piece of a group since run spares-d
+       (run spares-f)
    * - H6
      - The frozen table named M5 to M7 but not V4 to V6, so a new V4 onto
        an existing M5 segment would pass, and a changed net whose base
@@ -609,4 +629,8 @@ layout or of the spare script are open until that run exists.
      - The frozen table holds V4 to V6 too. Each changed net keeps its base
        route and gains branches on M2 to M4 only.
      - The ``[frozen]`` tables of ``heulandite_eco2`` and
-       ``heulandite_f900_eco2``, checked by their sign-off runs
+       ``heulandite_f900_eco2``, checked by their sign-off runs, which have
+       not yet run on the ECO's layout. Sign-off's frozen check on a test
+       base with two spares found no change to M5 to M7 or V4 to V6. In
+       run eco2-a the cut branches lay on M1 to M3 and the new nets on M2
+       to M4.

@@ -39,15 +39,19 @@ made into an ECO 2 part by changing metal and via masks alone.
 The base keeps release 2.1's function at its ports. Its pins, pin order, pin
 shapes, M7 straps and LEF abstract are release 2.1's, because the spares
 stand on free sites inside the outline, under the abstract's obstructions,
-and take only tie nets and short clock branches on the lower layers. The
-spares are groups of twelve cells named ``spare_<group>_<cell>``, each
-group with one scan flop that is clocked from the nearest leaf of its
-domain and kept outside the scan chains. The chains and scan ports are
-unchanged. The timing model is written again from the base. No spare lies
-on a port path, so its arcs are expected to stay release 2.1's.
+and take only tie nets and short clock branches, routed with every other
+wire of release 2.1 held. The spares are named ``spare_g<group>_<cell>``
+and are ``dont_touch``. A group holds two inverters, two NAND2, two NOR2,
+an XOR2, an AOI21, an OAI21 and an AO22, a tie-low cell for each piece of
+the group, and in 76 of the 89 groups a scan flop. Each spare flop is
+clocked from the nearest leaf of its domain and kept outside the scan
+chains, and the chains and scan ports are unchanged. The timing model is
+written again from the base. No spare lies on a port path, so its arcs are
+expected to stay release 2.1's.
 [BLANK: largest difference of any arc from release 2.1's model at any
 corner, from the hand-off timing check on the base.] The base's netlist
-holds [BLANK: spare groups and cells] more cells than release 2.1's.
+holds 89 spare groups, 1,629 cells and 155.3 um2 more than release 2.1's
+(the spare check on the base's final layout, run spares-f).
 
 ECO 2 changes no pin, no abstract and no timing arc at the ports. It keeps
 every cell of the base where it is and rewires spares and gate inputs in

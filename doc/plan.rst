@@ -1905,7 +1905,8 @@ directory's notes and under Verification of ECO 2 below.
 Spare cells
 ~~~~~~~~~~~
 
-A spare group is twelve LVT cells placed side by side in one row:
+A spare group is twelve LVT cells, placed side by side in one row where a
+free run is long enough:
 
 .. list-table::
    :header-rows: 1
@@ -1972,19 +1973,21 @@ A spare group is twelve LVT cells placed side by side in one row:
      - D, SI, SE (CLK on the tree)
      - 2.15
    * - ``TIELOx1_ASAP7_75t_L``
-     - 1
+     - 1 a piece
      - 0.162
      -
      -
-   * - Group
+   * - Group in one piece
      - 12
      - 5.616
      - 25 pins
      - 26.24
 
 Widths are the cells' sizes in the kit's LVT LEF (rows 0.27 um high), and
-input loads are the pin capacitances of the SS LVT Liberty. A group takes
-5.616 um of row and 1.516 um2. Every cell must be one that the layout flow
+input loads are the pin capacitances of the SS LVT Liberty. A group in one
+piece takes 5.616 um of row and 1.516 um2. A group split into pieces takes
+one tie cell for each piece (see Tie-off), so every further piece adds
+0.162 um of row. Every cell must be one that the layout flow
 may place, so none may match the flow's dont-use list (``*x1p*``, ``*xp*``,
 ``ICG*``, ``DFFHQx4*``). That bars the small ``xp33``, ``xp5`` and ``xp67``
 forms of the inverter, NAND, NOR and AOI and OAI cells, and the ``x1p5``
@@ -2041,22 +2044,27 @@ themselves gives the reach for 20 ps:
      - 12.9
      - 16.7
 
-The inverters reach about 0.5 to 1 um further than the NANDs. So 15 um
-holds only from a driver of drive 3 or more into a drive-2 spare, and we plan the
-groups at a reach of 12 um, which a drive-2 driver meets with the group's
-drive-2 cells. A fix on a net with a drive-1 driver needs its spare within
-about 7 um, or a path with more than 20 ps of slack. A spare that adds a
+The inverters reach about 0.5 to 1 um further than the NANDs. A drive-2
+driver into a drive-2 spare reaches 12.7 um for 20 ps, and of the drivers
+in the table only drive 4 reaches past 15 um (16.7 um). We first planned
+the groups at 12 um. At that reach the hub-side registers (the ingress FIFO's 390 ``hub_clk``
+registers) found no group place that passed the pin access checks of the
+placement (run spares-e), so the groups are planned, placed and checked at a
+reach of 15 um. A fix at the edge of that reach behind a drive-2 or weaker
+driver therefore needs more than 20 ps of slack on its path, and one behind
+a drive-1 driver has 20 ps only within about 7 um. A spare that adds a
 logic stage rather than standing in for one costs its own delay on top
 (18 ps for a ``NAND2x1`` into 1 fF at SS), which only a path with that much
 more slack can take. At 900 MHz the base guarantees +15 ps at SS, so no
 control path is known to have 20 ps to spare, and the ECO script reads the
 base's 900 MHz SS slack on every path it touches before it picks a spare.
+ECO 2's two spares lie 3.3 and 5.7 um from their gates.
 
 Groups, regions and free sites
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every flop must lie within the reach of a group, measured as the routed
-length, ``|dx| + |dy|``, from the flop to the group. Groups are counted
+length, ``|dx| + |dy|``, from the flop to the group's centre. Groups are counted
 region by region, because the rows between macros are strips and the
 central channel is wide: the central channel (parser, scoreboard, tracker,
 FIFO control, egress, engine and crossbar), each pin channel beside its
@@ -2066,57 +2074,123 @@ slot selects, the tier gap and the hub-side rows.
   line cover a flop at up to ``w / 2`` to the side if they lie within
   ``r - w / 2`` along the strip. The pitch is ``2 r - w``, and a strip of
   length ``L`` takes ``ceil(L / (2 r - w))`` groups. A 9.6 um pin channel
-  84 um long in one tier takes ``ceil(84 / 14.4)`` = 6 groups at
-  ``r`` = 12 um.
+  84 um long in one tier takes ``ceil(84 / 20.4)`` = 5 groups at
+  ``r`` = 15 um.
 * In a wide region each group covers a square turned 45 degrees with an
-  area of ``2 r^2`` (288 um2 at 12 um), and the groups are laid on that
+  area of ``2 r^2`` (450 um2 at 15 um), and the groups are laid on that
   lattice over the rows that hold flops. The count is the number of
   lattice points needed to cover every flop of the region.
 
-The count is taken from the placed base by our spare script, which reads
-the flops' places, lays the groups out by these rules, finds free sites for
-each group in its region, and reports the count, the area and the largest
-distance from any flop to its nearest group. A region without enough free
-sites gives its group to the nearest region.
+The spare stage lays the groups out by these rules on the routed base. It
+reads the flops' places, puts each group where it reaches the most registers
+not yet covered, and places it on free sites by the rules under Names and
+placement in the flow. A region without enough free sites would give its group
+to the nearest region. A register belongs to the hub side when it is on
+``hub_clk``, wherever it sits, and otherwise to the region that holds its
+centre. Free sites are filler sites of 0.054 x 0.27 um. The table gives the
+final layout (run spares-f, the stage's region report).
 
-.. list-table:: Spare groups by region (from the spare script on the base)
+.. list-table:: Spare groups by region (run spares-f)
    :header-rows: 1
-   :widths: 34 16 16 17 17
+   :widths: 28 12 12 12 18 18
 
    * - Region
-     - Flops
-     - Groups
-     - Free sites (um of row)
-     - Worst flop distance (um)
+     - Registers
+     - Groups for it
+     - Groups sitting there
+     - Free sites before
+     - Free sites after
    * - Central channel
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
-   * - Pin channels (each)
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
+     - 5,803
+     - 35
+     - 39
+     - 135,298
+     - 130,670
+   * - Pin channel 0 (west)
+     - 1,266
+     - 9
+     - 10
+     - 25,812
+     - 24,571
+   * - Pin channel 1
+     - 957
+     - 10
+     - 11
+     - 24,353
+     - 22,939
+   * - Pin channel 2
+     - 1,107
+     - 9
+     - 9
+     - 27,482
+     - 26,406
+   * - Pin channel 3
+     - 1,194
+     - 9
+     - 9
+     - 27,135
+     - 26,083
    * - Tier gap
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
-   * - Hub-side rows
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
+     - 606
+     - 11
+     - 11
+     - 30,153
+     - 28,911
+   * - Hub side
+     - 390
+     - 6
+     - 0
+     -
+     -
    * - Total
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
-     - [BLANK]
+     - 11,323
+     - 89
+     - 89
+     - 270,233
+     - 259,580
 
-A total of ``N`` groups takes ``12 N`` cells, ``5.616 N`` um of row and
-``1.516 N`` um2. [BLANK: groups given to a neighbouring region, and the
-groups left without a flop because no leaf of their domain is near.]
+No region ran short of free sites, and no region gave a group away for want
+of room. The hub side is a set of registers rather than an area, so it has
+no free sites of its own, and its six groups sit where they reach the most
+``hub_clk`` registers: four in the central channel and
+one each in pin channels 0 and 1. The spares take 10,653 sites, 575.3 um of
+row. The 89 groups hold 1,629 cells: 89 of each gate, 76 scan flops and 663
+tie cells, 155.3 um2 in all. Every flop lies within 14.77 um of a whole
+group (``u_egress.g_entry[11].g_group[1].data_q[39]``), against the 15 um
+reach (``make check-spares`` on the final layout).
+
+Only three groups found one free run long enough for the whole group. The
+others are split into pieces, because the pin channels and the rows beside
+the egress buffer seldom have a run of more than 1.8 um, and beside the
+scoreboard's queue the free sites that the router can still reach come one
+cell at a time.
+
+.. list-table:: Pieces per group (run spares-f)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Pieces
+     - Groups
+   * - 1
+     - 3
+   * - 2
+     - 2
+   * - 3
+     - 8
+   * - 4
+     - 17
+   * - 5
+     - 12
+   * - 10 (one cell a piece, no flop)
+     - 13
+   * - 11 (one cell a piece)
+     - 34
+
+Thirteen groups have no flop, because no leaf of their domain has a sink
+within 3 um of the group, or only leaves that must not take one (see Spare
+flops and the clock tree): g030, g032, g036 and g040 in the central channel,
+g069 in pin channel 2, and g080 and g083 to g089 in the tier gap. The other
+76 groups each added one sink to a leaf.
 
 Tie-off
 ~~~~~~~
@@ -2130,8 +2204,17 @@ electrical check bounds a tie net by nothing. We therefore hold each tie net to 
 ``max_capacitance`` that the library gives its other drive-1 outputs,
 46.08 fF. At the group's average of 1.05 fF a pin, one tie cell may drive
 about 40 pins. A group has 25 tied pins, 26.24 fF with about 1 fF of wire
-along its 5.6 um, so one ``TIELOx1`` a group is enough, at 59% of the bound.
-A later fix cuts one pin's branch off the tie net and leaves the rest tied.
+along its 5.6 um, so by load one ``TIELOx1`` a group would be enough, at 59%
+of the bound, and the spare check holds every tie net to 25 pins.
+
+Each piece of a group has its own tie cell, at the piece's end. A group
+placed as one piece therefore has one tie cell, and a group in pieces has
+one for each piece. The tie net then stays inside its piece, under the free
+M2 run that the piece is given. One tie net for a whole group spread over
+up to five pieces could not be routed among the held wires of the base
+(run spares-d), so a group no longer shares one tie cell. The
+final layout has 663 tie cells, and the largest tie net carries 25 pins. A
+later fix cuts one pin's branch off its tie net and leaves the rest tied.
 
 Spare flops and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2140,14 +2223,22 @@ A spare flop with its clock pin tied could not be brought into use in
 metal: joining it later to a leaf that already spans up to 20 um would add
 up to a reach of wire and push the leaf's far pins over the slew limit.
 Each group's flop is therefore clocked in the base as a sink of the nearest
-leaf of its own domain, and the group is placed within a few um of that
-leaf's sinks, so the tree is built and signed off with it. The flop adds
-0.46 fF of clock pin and a few um of wire to a leaf of at most 16 sinks of
-0.45 fF. Its D, SI and SE pins are tied low, its output stays open, and it
-is outside the scan chains. A later fix that needs a register joins only
-data wires. Where the leaf's clock gate does not suit the fix, the group's
-AO22 makes a hold mux in front of D. A group with no leaf of its domain
-near has no flop, and the spare script lists it.
+leaf of its own domain, within 3 um of a sink of that leaf, so the tree is
+built and signed off with it. The flop adds 0.46 fF of clock pin and a few
+um of wire to a leaf of at most 16 sinks of 0.45 fF. Its D, SI and SE pins
+are tied low, its output stays open, and it is outside the scan chains. A
+later fix that needs a register joins only data wires. Where the leaf's
+clock gate does not suit the fix, the group's AO22 makes a hold mux in
+front of D. A group with no leaf of its domain near has no flop, and the
+spare stage and the spare check list it. In the final layout the worst
+spare flop lies 2.21 um from its leaf's nearest sink.
+
+A spare flop never goes on a leaf that captures a path with less than
+15 ps of hold slack at the ECO round's own reading. There are 16 such
+leaves. On a trial route a spare flop on the leaf of
+``u_reset_ctrl.hub_reset`` delayed that capture clock, and sign-off's worst
+hold at FF fell from +10.35 to +9.96 ps, under the release's 10 ps
+(trial routes spares-r1 and spares-r2 of run spares-a).
 
 The chains, the scan shift check and the four-state reset check name the
 spare flops as outside the chains, because their data is tied and their
@@ -2156,15 +2247,48 @@ output reaches nothing.
 Names and placement in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Spares are named ``spare_<group>_<cell>``, with the group's number and the
-cell's role (``inv1``, ``inv2``, ``nand1``, ``nand2``, ``nor1``, ``nor2``,
-``xor``, ``aoi``, ``oai``, ``ao``, ``flop``, ``tie``), for example
-``spare_17_nand2``, and they are ``dont_touch``. Release 2.1's placement is
-the only placement of the 900 MHz netlist seen to route clean, so no
-existing cell moves. The spares go in after the ECO round on the routed
-block, with every existing cell locked. Fill is taken out only where a
-spare goes, and only the tie nets and the spare flops' clock connections
-are routed, with every other wire held.
+Spares are named ``spare_g<group>_<cell>``, with the group's three-digit
+number and the cell's role and index: ``inv_0`` and ``inv_1`` for the x1 and
+x2 inverters, ``nand2_0``, ``nand2_1``, ``nor2_0`` and ``nor2_1`` likewise,
+then ``xor2_0``, ``aoi21_0``, ``oai21_0``, ``ao22_0``, ``sdfh_0``, and
+``tielo_<piece>`` for the tie cell of each piece (for example
+``spare_g027_inv_0``). They are ``dont_touch``.
+
+Release 2.1's placement is the only placement of the 900 MHz netlist seen
+to route clean, so no existing cell moves. The ECO round writes release
+2.1's final layout again, byte for byte, and the spare stage places the
+groups on it with every existing cell locked. Fill is taken out only where
+a spare goes. Only the tie nets and the spare flops' clock connections are
+routed, in a session of their own in which the wiring of every other net is
+fixed, and the routed nets are then spliced into the edited layout. The
+finishing step checks the wiring and the routing rules of the spliced
+layout and marks the spares ``dont_touch`` again, since DEF does not carry
+the mark.
+
+With every wire held, a site that is free of cells is not always one that
+the router can reach. The stage therefore places by these rules:
+
+* Free sites are filler sites.
+* A tied pin needs an M2 track over it that is clear of other nets' M2
+  wires (by 32 nm along the track and 27 nm across) and of their VIA12 and
+  VIA23 enclosures.
+* A piece needs a free M2 run along its whole length, which carries its
+  tie net.
+* The scan flop's own M2 (pins and obstructions) must lie 45 nm along and
+  18 nm across from routed M2, for the end-of-line rules.
+* The pieces of a group lie within 4 um of the group's anchor, or within
+  6 um where 4 um finds no room. The spare check allows 9 um from any cell
+  to its group's centre.
+* A spare flop goes on the nearest leaf of its domain with a sink within
+  3 um, never on one of the 16 leaves that capture a path under 15 ps of
+  hold slack.
+
+The router can still refuse a cell, with no access point or with a
+violation on a spare's net or instance. The make rule then bars the places
+that were refused and places the spares again, up to eight tries. In the
+final run the router refused four cells on the first try and routed all 739
+listed nets with 0 violations on the second (run spares-f). Runs spares-b
+to spares-f give the attempts that led to these rules.
 
 ECO flow
 ~~~~~~~~
@@ -2184,7 +2308,8 @@ touches, finds the nearest free spares of the needed functions by query,
 and rewires them and the affected gate inputs. No cell is added, removed,
 moved or resized, and the dead gates of the old logic stay where they are
 with their outputs unloaded. Only the nets whose pins changed are routed
-again, each keeping its base route and gaining branches on M2 to M4. M5,
+again. A net that loses a pin keeps its base route less the branch to that
+pin, and new nets and branches are routed on M2 to M4. M5,
 M6 and M7 and their vias V4 to V6 keep every shape, so the grid's straps
 and the long read-path runs are the base's. Where the router would move
 other wires, the changed nets are routed with every other net held as
@@ -2198,8 +2323,51 @@ description. Their ``[frozen]`` table starts from the base's final DEF and
 keeps the ports, pins, pin order, outline and base layers and every shape
 on M5 to M7 and V4 to V6. Their goals hold cells added, removed, resized
 and moved at zero and the nets rerouted at the patch's count.
-[BLANK: the gate change found by the equivalence run (compare points that
-differ, spares used by function) and the nets-rerouted goal set from it.]
+The equivalence run between the base's final netlist, spares included, and
+the patched synthesized netlist pairs the registers one to one and compares
+28,372 points. Only the next state of ``u_parser.irq_error[0]`` (length) and
+``u_parser.irq_error[2]`` (rule) differ (``make eco2-diff``, run eco2-a).
+Each difference is made by taking one gate input to a constant from a
+spare whose inputs are tied low:
+
+.. list-table:: ECO 2 gate change (run eco2-a)
+   :header-rows: 1
+   :widths: 14 16 34 18 9 9
+
+   * - Flag
+     - Gate
+     - Change
+     - Spare
+     - Distance (um)
+     - Base slack (ps)
+   * - Length
+     - OA211 ``_049488_``
+     - A1 leaves ``_000006_`` (kind bit 1, inverted) for logic 1. A1 or
+       A2 was kind != 3, so the gate keeps accept, not last and kind != 0.
+     - ``spare_g027_inv_0`` (``INVx1``)
+     - 3.3
+     - 468.6
+   * - Rule
+     - AO332 ``_049665_``
+     - B2 leaves ``_017543_`` (kind bit 1) for logic 0, which removes the
+       reserved-kind term accept and kind[0] and kind[1].
+     - ``spare_g028_ao22_0`` (``AO22x1``)
+     - 5.7
+     - 407.1
+
+The slack is read at 900 MHz SS on the base's own extraction, at each
+gate's output. No cell is added, removed, moved or resized, and no gate
+goes dead, because both nets that lost a pin still drive other loads. Four
+nets are rerouted. The new nets ``eco2_049488_A1`` and ``eco2_049665_B2``
+are routed on M2 to M4 with every other wire held, and the two old nets
+keep their base routes less the cut branches (``_000006_`` keeps 58 of its
+63 routing statements, ``_017543_`` 31 of 38). The cut branches lay on M1
+to M3 only, so both old nets keep their M5 and M6 parts. The splice step
+cuts a lost pin's branch back to its first junction, trims a wire that ran
+past the junction to its last contact, and puts a minimum-area patch, as
+the router draws one, where the trim leaves less than the layer's minimum
+area. The nets-rerouted goal of both ECO configurations is 4, set before
+the first run on the real ECO.
 
 Verification of ECO 2
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2248,8 +2416,12 @@ must be caught.
      - [BLANK: ``error_flag_cycles`` at 1.25 and 1.111 ns]
    * - Coverage and mutants, ECO configuration
      - [BLANK]
-   * - Equivalence of the ECO netlist to the patched RTL
-     - [BLANK]
+   * - Equivalence of the ECO netlist (``make eco2-equivalence``,
+       run eco2-a)
+     - EQUIVALENT at all 28,372 compare points, the ECO's final netlist
+       against the patched synthesized netlist with the registers paired
+       one to one. Sign-off's own equivalence check on the ECO
+       configurations has not run.
 
 Targets of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -744,7 +744,7 @@ puts "spares: $refills single sites filled again beside the spares"
 set tie_nets {}
 set leaf_nets {}
 set report [open $layout/reports/10_spares.groups.tsv w]
-puts $report "group\tregion\tsits_in\tdomain\tcentre_x_um\tcentre_y_um\tcells\tpieces\tleaf\tleaf_um"
+puts $report "group\tregion\tsits_in\tdomain\tcentre_x_um\tcentre_y_um\tcells\trows\tleaf\tleaf_um"
 foreach group $groups {
     lassign $group name region home domain gx gy placed leaf
     set insts {}
