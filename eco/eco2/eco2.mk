@@ -16,16 +16,19 @@ ECO2_CONFIG_F900 := signoff/heulandite_f900_eco2.toml
 
 .PHONY: eco2-src eco2-synth eco2-signoff-function
 
+# The bench's no-op cases run in the deadlock run's simulation, after its own test and a reset.
+ECO2_BENCH_OPTIONS := --add-test noop --in-run deadlock
+
 # Patched copies of the RTL, bench and models, and design descriptions of both grades that name them
-$(ECO2_DESIGN): design.json designs/heulandite_f900.json eco/eco2/design.py $(ECO2_PATCHES) $(RTL_FILES) \
+$(ECO2_DESIGN): design.json designs/heulandite_f900.json eco/eco2/design.py eco/eco2/eco2.mk $(ECO2_PATCHES) $(RTL_FILES) \
   $(wildcard tb/*) $(wildcard model/*)
 	rm -rf $(ECO2_SRC)
 	mkdir -p $(ECO2_SRC)
 	cp -r rtl tb model $(ECO2_SRC)/
 	for patch in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO2_SRC) < $$patch; done
-	$(PYTHON) eco/eco2/design.py designs/heulandite_f900.json $(ECO2_SRC) > $(ECO2_DESIGN_F900).tmp
+	$(PYTHON) eco/eco2/design.py designs/heulandite_f900.json $(ECO2_SRC) $(ECO2_BENCH_OPTIONS) > $(ECO2_DESIGN_F900).tmp
 	mv $(ECO2_DESIGN_F900).tmp $(ECO2_DESIGN_F900)
-	$(PYTHON) eco/eco2/design.py design.json $(ECO2_SRC) > $@.tmp
+	$(PYTHON) eco/eco2/design.py design.json $(ECO2_SRC) $(ECO2_BENCH_OPTIONS) > $@.tmp
 	mv $@.tmp $@
 
 $(ECO2_DESIGN_F900): $(ECO2_DESIGN)
@@ -48,3 +51,6 @@ $(ECO2_SYNTH): $(ECO2_DESIGN) tools/synth.tcl $(FLOW_SDC_FILES)
 	grep -E "FLOW-040|PROOF-001" $(ECO2_SYNTH_DIR)/synth.log
 
 eco2-synth: $(ECO2_SYNTH)
+
+# mutants drawn in the patch's changed lines, against the patched bench
+include eco/eco2/mutants.mk
