@@ -21,18 +21,22 @@ eco2-mutants: $(ECO2_DESIGN) eco/eco2/mutants.py
 	$(PYTHON) eco/eco2/mutants.py --design $(ECO2_DESIGN) --out $(ECO2_MUTANTS_DIR) $(ECO2_MUTANTS_ARGS) \
 	  --first $(ECO2_NOOP_RUN)
 
-# The same check on the patched bench without its no-op cases must fail and name a survivor.
-# Benches whose inputs match are taken from eco2-mutants, where it has run.
+# The same check on a bench that sends no kind 3 must fail and name a survivor. Without the no-op
+# cases alone every drawn mutant is still caught, by the errors run's no-op steps and flag bound
+# and by the random runs' no-ops, so the bad input leaves out those runs too. Benches whose inputs
+# match are taken from eco2-mutants, where it has run.
 ECO2_MUTANTS_FAULT_DIR := $(ECO2_DIR)/mutants_fault
+ECO2_MUTANTS_FAULT_DROPPED := +test=errors;+test=random +seed=1;+test=random +seed=2
 
 eco2-mutants-fault: $(ECO2_DESIGN) eco/eco2/mutants.py
 	rm -rf $(ECO2_MUTANTS_FAULT_DIR)
 	mkdir -p $(ECO2_MUTANTS_FAULT_DIR)
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); plusargs = design["bench"]["plusargs"]; \
-	  plusargs[plusargs.index("+test=deadlock+noop")] = "+test=deadlock"; print(json.dumps(design, indent=2))' \
-	  $(ECO2_DESIGN) > $(ECO2_MUTANTS_FAULT_DIR)/design.json
+	  plusargs[plusargs.index("+$(ECO2_NOOP_RUN)")] = "+test=deadlock"; \
+	  [plusargs.remove(run) for run in sys.argv[2].split(";")]; print(json.dumps(design, indent=2))' \
+	  $(ECO2_DESIGN) "$(ECO2_MUTANTS_FAULT_DROPPED)" > $(ECO2_MUTANTS_FAULT_DIR)/design.json
 	if $(PYTHON) eco/eco2/mutants.py --design $(ECO2_MUTANTS_FAULT_DIR)/design.json --out $(ECO2_MUTANTS_FAULT_DIR) \
 	  $(ECO2_MUTANTS_ARGS) --reuse $(ECO2_MUTANTS_DIR) > $(ECO2_MUTANTS_FAULT_DIR)/check.log 2>&1; then \
-	  echo "the mutants check passed a bench without its no-op cases"; exit 1; fi
+	  echo "the mutants check passed a bench that sends no kind 3"; exit 1; fi
 	grep -m 1 "^ECO2-MUTANTS SURVIVOR " $(ECO2_MUTANTS_FAULT_DIR)/check.log \
 	  || { tail -5 $(ECO2_MUTANTS_FAULT_DIR)/check.log; exit 1; }

@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-27 06:05:25.099522517 +0000
-+++ b/tb/README.rst	2026-12-27 06:30:41.668876917 +0000
++++ b/tb/README.rst	2026-12-27 06:55:50.075587754 +0000
 @@ -7,7 +7,11 @@
  which its last beat was accepted. Eight channel engines drain the egress at 32 bits a cycle when
  a run asks for them. A run is chosen with ``+test=NAME`` and is self-checking: its last line is
@@ -111,16 +111,33 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +=========  ===  ===  ===  ===  ===  ===  ===  ===
 +Gap        0    1    2    3    4    5    6    7
 +=========  ===  ===  ===  ===  ===  ===  ===  ===
-+1.25 ns    EDGES_800
-+1.111 ns   EDGES_900
++1.25 ns    79   79   77   77   78   78   79   77
++1.111 ns   79   76   79   77   77   76   77   77
 +=========  ===  ===  ===  ===  ===  ===  ===  ===
  
 -The worst, 79 core cycles, is within the specification's 80.
-+The worst, WORST_800 core cycles at 1.25 ns and WORST_900 at 1.111 ns, is within the
-+specification's 80.
++The worst, 79 core cycles at both grades, is within the specification's 80. The base's bench
++measured the rule flag of a one-beat reserved kind in the same place at 77 to 79 edges.
  
  Mutants
  -------
+@@ -271,6 +342,16 @@
+ Both mutants stay survivors. The mutants check allows for four of the thirty in its first
+ draw.
+ 
++ECO 2
++~~~~~
++
++The sign-off command draws its mutants over the whole design, and on ECO 2's patched RTL its
++draw holds none of the lines that the ECO's patch changes. ``make eco2-mutants``
++(``eco/eco2/mutants.py``) therefore draws 24 mutants in those lines and runs each against this
++bench, the deadlock run with the no-op cases first, and every one must be caught.
++``make eco2-mutants-fault`` runs the same check on the bench without the no-op cases, which
++must fail and name a survivor.
++
+ Not checked
+ -----------
+ 
 diff -ruN a/tb/heulandite_tb.sv b/tb/heulandite_tb.sv
 --- a/tb/heulandite_tb.sv	2026-12-27 06:05:25.099681565 +0000
 +++ b/tb/heulandite_tb.sv	2026-12-27 06:30:38.938803063 +0000
