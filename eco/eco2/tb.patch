@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-27 06:05:25.099522517 +0000
-+++ b/tb/README.rst	2026-12-27 06:55:50.075587754 +0000
++++ b/tb/README.rst	2026-12-27 07:21:32.273992834 +0000
 @@ -7,7 +7,11 @@
  which its last beat was accepted. Eight channel engines drain the egress at 32 bits a cycle when
  a run asks for them. A run is chosen with ``+test=NAME`` and is self-checking: its last line is
@@ -121,7 +121,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Mutants
  -------
-@@ -271,6 +342,16 @@
+@@ -271,9 +342,25 @@
  Both mutants stay survivors. The mutants check allows for four of the thirty in its first
  draw.
  
@@ -138,6 +138,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Not checked
  -----------
  
+ Resets shorter than the specification's minimum are not run, since the specification leaves
+ their outcome open, and mutant 8 shows only under them. The deadlock-flag bench does not run on
+ netlists.
++
++The core cycle in which a page waiting at the parser takes the slot that a release frees cannot
++be seen at the ports. The no-op run only compares the FIFO's restart after the release with the
++same case without the no-op, within one hub and one core cycle, so a no-op that held the parser
++for a single cycle there would pass. The beats that the waiting page places in the FIFO are
++compared within one beat for the same reason.
 diff -ruN a/tb/heulandite_tb.sv b/tb/heulandite_tb.sv
 --- a/tb/heulandite_tb.sv	2026-12-27 06:05:25.099681565 +0000
 +++ b/tb/heulandite_tb.sv	2026-12-27 06:30:38.938803063 +0000
