@@ -149,7 +149,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +compared within one beat for the same reason.
 diff -ruN a/tb/heulandite_tb.sv b/tb/heulandite_tb.sv
 --- a/tb/heulandite_tb.sv	2026-12-27 06:05:25.099681565 +0000
-+++ b/tb/heulandite_tb.sv	2026-12-27 06:30:38.938803063 +0000
++++ b/tb/heulandite_tb.sv	2026-12-27 07:21:59.079649599 +0000
 @@ -20,6 +20,7 @@
    real reset_min_ns;
    real watchdog_ns;
@@ -421,15 +421,15 @@ diff -ruN a/tb/heulandite_tb.sv b/tb/heulandite_tb.sv
 +    step("noop: another die after the no-ops", 4'b0000);
 +
 +    // All eight slots allocated, a one-beat no-op, then the UP of the next wordline. The no-op
-+    // must pass as though absent: the UP reaches the parser as far as without it, and takes the
-+    // slot that the release frees as soon.
++    // must pass as though it were absent, so the UP gets as far into the FIFO as without it and
++    // takes the slot that the release frees as soon.
 +    $display("noop: eight slots allocated, then a no-op and the ninth page");
 +    wl = pick_wl();
 +    noop_slots_full(die, wl, 0, placed[0], resume_ns[0]);
 +    noop_slots_full(die, wl + 10, 1, placed[1], resume_ns[1]);
 +    $display("noop: ninth page placed %0d beats without the no-op, %0d with it; FIFO moved %0.2f ns and %0.2f ns after the release",
 +             placed[0], placed[1], resume_ns[0], resume_ns[1]);
-+    // The FIFO's registered almost-full lets one beat more or less in, by the phase of the clocks.
++    // The count moves by one beat with the phase of the two clocks (seen at 1.111 ns).
 +    if (placed[1] < placed[0] - 1)
 +      fail($sformatf("noop: the ninth page placed %0d beats behind the no-op, %0d without it", placed[1],
 +                     placed[0]));
@@ -513,7 +513,7 @@ diff -ruN a/tb/heulandite_tb.sv b/tb/heulandite_tb.sv
 +
 +    // A no-op first in the first cycle after each reset, cut into a page at data beat 1. The
 +    // no-op carries the cut page's fields. After a hub reset the hub resends from its last
-+    // complete page; after a core reset it starts the die again.
++    // complete page, and after a core reset it starts the die again.
 +    $display("noop: no-op first after each reset");
 +    for (int n = 0; n < 6; n++) begin
 +      kind = n % 3;
