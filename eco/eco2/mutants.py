@@ -382,10 +382,14 @@ CLOCK = re.compile(r"clk|clock")
 # The bench holds scan_en low, so scan_en stuck at 0 is the design as it is.
 TIED_LOW = {"scan_en"}
 
-# Points that no input can expose, found by reasoning and not proved, as (file, line, neighbour or
-# None, change, reason). A drawn one is replaced by the next point of the draw, and every one is
-# listed with its reason. None is known.
-SET_ASIDE = []
+# Points that no input can expose, as (file, line, neighbour or None, change, reason). A drawn one
+# is replaced by the next point of the draw, and every one is listed with its reason.
+UNREAD_KIND = ("Nothing in the patched RTL reads KIND_NOOP. With either bit inverted the bench builds byte for "
+               "byte into the binary built without the mutant (--points P085 P086), so no input can tell them apart.")
+SET_ASIDE = [
+    ("rtl/hl_pkg.sv", "localparam logic [1:0] KIND_NOOP = 2'd3;", None, "constant 2'd3 bit 0 inverted", UNREAD_KIND),
+    ("rtl/hl_pkg.sv", "localparam logic [1:0] KIND_NOOP = 2'd3;", None, "constant 2'd3 bit 1 inverted", UNREAD_KIND),
+]
 
 
 def set_aside_reason(point, source):
