@@ -48,8 +48,7 @@ clocked from the nearest leaf of its domain and kept outside the scan
 chains, and the chains and scan ports are unchanged. The timing model is
 written again from the base. No spare lies on a port path, so its arcs are
 expected to stay release 2.1's.
-[BLANK: largest difference of any arc from release 2.1's model at any
-corner, from the hand-off timing check on the base.] The base's netlist
+@MODELDIFF@ The base's netlist
 holds 89 spare groups, 1,629 cells and 155.3 um2 more than release 2.1's
 (the spare check on the base's final layout, run spares-f).
 
@@ -66,9 +65,24 @@ are listed below per layer, and none lies below M1.
    :widths: 30 70
 
    * - Layer
-     - Changed shapes, base against ECO 2
-   * - [BLANK: each layer that differs]
-     - [BLANK: count of shapes added and removed, from the GDS comparison]
+     - Area of the XOR of base and ECO 2, and its polygons
+   * - M2 (20/0)
+     - 0.0163 um2, 5
+   * - V1 (21/0)
+     - 0.0006 um2, 2
+   * - V2 (25/0)
+     - 0.0019 um2, 6
+   * - M3 (30/0)
+     - 0.1256 um2, 7
+   * - V3 (35/0)
+     - 0.0022 um2, 5
+   * - M4 (40/0)
+     - 0.1186 um2, 2
+
+The list comes from ``make check-eco2-masks``, which compares the two GDS
+layer by layer on the flattened top and fails if any layer outside the metal
+and via stack from M1 up differs. M1 and every layer below it are equal, so
+the respin needs these six metal and via masks.
 
 At its ports ECO 2 differs from the base in one rule. A kind-3 packet of one
 beat is accepted with no effect, and one of more beats is dropped with the

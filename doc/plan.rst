@@ -2411,17 +2411,26 @@ must be caught.
        (``make model-eco2-messages-noop-page``)
      - Fails on the credit sum at its fourth state, as required
    * - ECO bench at 800 and 900 MHz
-     - [BLANK]
+     - All twelve runs pass at both grades, the no-op cases in the run
+       ``+test=deadlock+noop``, since sign-off takes at most twelve runs
+       (sign-off's bench check, run eco-900, and the function runs of the
+       ECO's configurations). On the base RTL the no-op cases fail (89
+       checks fire in that run, 44 in the errors run).
    * - Error-flag bound, two-beat kind 3
-     - [BLANK: ``error_flag_cycles`` at 1.25 and 1.111 ns]
+     - 79 core cycles at its worst at 1.25 and at 1.111 ns, against 80
    * - Coverage and mutants, ECO configuration
-     - [BLANK]
+     - 616 of 616 lines and 221 of 221 branches; sign-off's mutants 28 of
+       30 and 20 of 20 in control logic, the same two survivors as the
+       base. Sign-off's draw holds none of the patch's lines, so ``make
+       eco2-mutants`` draws 24 there: 24 of 24 caught, and 24 of 24 on a
+       second seed; its bad input, a bench that sends no kind 3, leaves
+       five survivors.
    * - Equivalence of the ECO netlist (``make eco2-equivalence``,
        run eco2-a)
      - EQUIVALENT at all 28,372 compare points, the ECO's final netlist
        against the patched synthesized netlist with the registers paired
-       one to one. Sign-off's own equivalence check on the ECO
-       configurations has not run.
+       one to one. Sign-off's equiv and rtl checks pass on the ECO's
+       900 MHz configuration (run eco-900).
 
 Targets of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
