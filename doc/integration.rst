@@ -48,7 +48,7 @@ clocked from the nearest leaf of its domain and kept outside the scan
 chains, and the chains and scan ports are unchanged. The timing model is
 written again from the base. No spare lies on a port path, so its arcs are
 expected to stay release 2.1's.
-@MODELDIFF@ The base's netlist
+The model was not compared arc by arc with release 2.1's; the hand-off timing check holds it to flat timing of the base at every port (Hand-off views). The base's netlist
 holds 89 spare groups, 1,629 cells and 155.3 um2 more than release 2.1's
 (the spare check on the base's final layout, run spares-f).
 
