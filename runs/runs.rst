@@ -66,6 +66,10 @@ spares-d     held route     not measured    not measured not measured not measur
 spares-e     spare edit     not measured    not measured not measured n/a          n/a          not measured spares_2.rst
 spares-f     held route     +25.8 / +221.1  0            +13.7        not measured 0            9,370.5      spares_2.rst
 eco2-a       ECO, route     +25.8 / +221.1  0            +13.7        not measured 0            9,370.5      eco2_1.rst
+base-900     sign-off       +38.6           0            +10.38       n/a          0            9,411.8      release_2_2.rst
+base-800     sign-off       +173.5          0            +10.38       n/a          0            9,411.8      release_2_2.rst
+eco-900      sign-off       +38.6           0            +10.38       n/a          0            9,411.8      release_2_2.rst
+eco-900r     sign-off       +38.6           0            +10.38       n/a          0            9,411.8      release_2_2.rst
 ============ ============== =============== ============ ============ ============ ============ ============ ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with

@@ -14,19 +14,37 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`; integration note
 controller's top level are in `doc/integration.rst`, and the design review table in
 `doc/design_review.rst`.
 
-## Release 2.1
+## Release 2.2
 
-This is release 2.1 of the block: release 2.0's function, RTL, outline, pins, pin order, pin
-shapes, M7 straps and placement, with register clock trees built to the slew limit at the tree
-stage and the scan port buffers moved to their pins in the ECO round. It is closed at a 900 MHz
-core clock (`core_clk` at 1.111 ns) and signed off at both speed grades, 800 MHz
-(`signoff/heulandite.toml`) and 900 MHz (`signoff/heulandite_f900.toml`), and it drops into the
-top in place of release 2.0.
+This is release 2.2 of the block, one release with two layouts, as release 1.2 was:
 
-Its figures come from run release-2.1, `make signoff SIGNOFF_ARGS=--record` on a clean clone of
-commit 242168f with the build folder started empty (`runs/release_2_1.rst`). It ran 197 minutes
-and failed only on the four own checks listed in `signoff/pending`. Later commits change
-documents and run records only.
+* the base, `heulandite` at 800 MHz and `heulandite_f900` at 900 MHz: release 2.1's routed block,
+  every cell and every wire of it where it was, with 89 groups of spare cells (1,629 cells,
+  155.3 um2) on its free sites. Only the spares' tie nets and the 76 clock leaves that gained a
+  spare flop were routed, with every other wire held. The top takes this GDS for tape-out; its
+  pins, LEF abstract and pin order are release 2.1's.
+* ECO 2 on that base, `heulandite_eco2` and `heulandite_f900_eco2`: the one-beat no-op packet
+  (kind 3), made in metal only. Two gate pins of the parser's error logic move onto two spares'
+  outputs; no cell is added, removed, moved or resized, four nets change, and M5 to M7 with V4 to
+  V6 keep every shape. The masks that differ from the base are M2, V1, V2, M3, V3 and M4.
+
+Its figures come from runs on this session's working build of commit 3e9ab71, listed in
+`runs/release_2_2.rst`: `signoff run ... --release` on both base configurations (runs base-900
+and base-800), `signoff run ... --record` and then `--release` on the ECO's 900 MHz
+configuration (eco-900, eco-900r). The ECO's 800 MHz run (eco-800) had not ended when this was
+written, so it gives no figure here. `make signoff` on a clean checkout
+with an empty build folder was **not run** for this release, so these are not the clean-checkout
+figures that earlier releases give.
+
+What is signed off: the base at both grades, SIGNOFF PASS with `--release` (30 checks each), and ECO 2 at 900 MHz, SIGNOFF PASS with `--release` (30 checks, after a `--record` run with 29). ECO 2 at 800 MHz has no verdict: its run had not ended when this was written. The spare check finds every register within 14.77 um of a whole
+spare group, and the base's frozen table shows that no cell of release 2.1 moved. What stays
+open is as in release 2.1 (`signoff/pending`): the routability of release 2.1's placement and
+the M6 band budget, which the project's own checks judge and fail, and the edge-fed drop.
+Release 2.2 did not work on them. Other open points, each in its record: the spare flop on the
+leaf that launches the worst path costs 4.5 ps of setup at both grades (`runs/spares_2.rst`);
+13 spare groups have no flop; mutants 8 and 28 of sign-off's draw still survive; the SRAM
+macros have typical-only timing views, so paths through them, the power and the drops are
+estimates.
 
 Earlier releases and how to rebuild them: check out the commit and run `make signoff` there,
 with the machine's tools; each commit holds its own scripts and configurations.
@@ -38,92 +56,80 @@ with the machine's tools; each commit holds its own scripts and configurations.
 | 1.2 | a00d02b | release 1.1 with ECO 1 as a database ECO (`make signoff` rebuilds 1.1 and the ECO) | release-1.2 |
 | 2.0 | d39fea3 | ECO 1 in the RTL, one layout at 900 and 800 MHz | release-2.0 |
 | 2.1 | 242168f | release 2.0 with clock trees built to the slew limit and scan port buffers at their pins | release-2.1 |
-
-What is signed off: both configurations give **SIGNOFF PASS** (28 checks each, in both modes and
-at SS, TT and FF), and **SIGNOFF PASS with `--release`** (29 checks each, the record among them). What stays open is the routability of the layout, which the project's own
-checks judge and `make signoff` fails on (`signoff/pending`): the placement-stage global route
-leaves 2,227 gcell edges over the router's adjusted capacity against 50, the global routes
-after the tree let their overflow through, and the south read band carries 460 and 468 M6
-crossings against its budget of 443. Seven placements that gave the read path homes, and an egress
-buffer of 8 beats instead of 13, did not route better (`runs/placement_f900_2.rst`), so release
-2.1 keeps release 2.0's placement, which routes with 0 violations at three threads and, byte for
-byte the same, at four. The project's edge-fed IR check also still fails, as in every release;
-the drop-in feed with the top's feed rows holds (`runs/release_2_1.rst`).
-
-Other open points, each in its record: mutants 8 and 28 of sign-off's draw still survive
-(`tb/README.rst`); the SRAM macros have typical-only timing views, so paths through them, the
-power and the drops are estimates; `scan_en` is held constant in each mode by sign-off; eleven
-inner clock-tree buffer inputs read over 60 ps at SS in the flow's clock report, though every
-register and clock-gate pin is within it (`runs/clock_tree_2.rst`).
+| 2.2 | 3e9ab71 | release 2.1 with spare cells, and ECO 2 on it in metal only | base-900, base-800, eco-900, eco-800, eco-900r (working build) |
 
 ## Targets and measured results
 
-Run release-2.1 on commit 242168f, unless named otherwise. Where the two grades differ, the 900 MHz
-figure comes first.
+Runs on the working build of commit 3e9ab71 (`runs/release_2_2.rst`): base-900 and base-800 are
+`signoff run ... --release` on the base's configurations, eco-900 and eco-800 `signoff run ... --record`
+on ECO 2's, and eco-900r `--release` on ECO 2's 900 MHz configuration. Where two grades are given, the
+900 MHz figure comes first. The routed picture is still release 2.1's; the spares sit on free
+sites and do not change it at this scale.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock, 900 MHz grade | 1.111 ns at SS, 0.63 V, 100 C; setup at least +15 ps | +43.1 ps (crossbar port 4 select to its register), routed and extracted, 5% OCV |
-| Core clock, 800 MHz grade | 1.25 ns; setup at least +150 ps | +178.0 ps on the same layout |
-| Hub clock | 1.0 GHz at SS | at least +43.1 ps (the worst path of both clocks is on `core_clk`) |
-| Hold, every mode and corner | at least +10 ps at FF | +10.35 ps at FF in both modes and grades; +20.2 ps at TT and +30.5 ps at SS |
-| Scan shift | 100 MHz | +348.2 ps setup at SS |
-| Clock slew | 60 ps at TT in both modes and grades | 25.9 ps at the worst register clock pin (sign-off's clocks check) |
-| Throughput | 1,536 + 131,072 / LANES cycles a wordline | 2,048 cycles at LANES 256, at 1.25 and at 1.111 ns |
-| Size | about 50,000 instances | 43,603 cells synthesized at 1.111 ns, 59,878 placed with the trees and repairs |
-| Outline | fixed at the first RTL freeze | 348.408 x 174.420 um (60,769 um2), starting utilization 46.4% |
-| Port skew | sign-off's bar | 19.3 ps at SS |
-| Static IR drop, sign-off | 3% per rail at each grade | 1.20% VDD, 1.49% VSS at 900 MHz; 1.07% and 1.33% at 800 MHz; estimate, macros typical-only |
-| SLVT share | at most 32% of cells | 1.5% of the final netlist |
-| Signal layers | M2 to M7 | no wire above M7; 1,123,048 GDS shapes, none above M7 (`make check-gds-layers`) |
-| Grid tracks | M6 at most 20%, M7 at most 25% | 14.4% of M6, 22.0% of M7 (`make check-grid-tracks`) |
-| Drop with the top's feed rows | at most 21 mV per rail at 900 MHz power | 16.4 mV VDD, 18.3 mV VSS (`make ir-feed-pitch`); feed spacings up to 65 um stay within 21 mV |
-| Drop fed at the strap ends | 3% per rail | 58.7 mV VDD, 63.8 mV VSS at 900 MHz power: **fails** (`make check-ir-edge`) |
-| Scan chains | every chain shifts; scan port buffers at their pins | 8 chains shift on the final netlist (`make check-scan`); every scan port's first cell within 4.84 um of its pin (`make check-scan-buffers`) |
-| Hold and delay cells | at most 1,500 by the census | 924 (`make hold-census`) |
-| SDC views | equal to the own constraints | every endpoint within 0.1 ps in both grades and modes at SS, TT and FF (`make check-handoff-sdc`) |
-| Abstract in a top-level session | every port and strap joined | 577 ports routed with no violation, 218 straps joined (`make check-abstract-top`) |
-| Hand-off model | within 8 ps of flat timing at every port | within 1.1 ps at SS at both grades and in shift (`make check-handoff-timing`) |
-| Routing, DRC and LVS | no violation | 0 router violations, DRC deck passes (no class beyond a stock block's), LVS clean |
-| Power | for information | 284.8 mW at 900 MHz and 254.8 mW at 800 MHz on the workload at TT, estimate |
-| Coverage | 90% of lines and branches | 100% / 100% |
-| Mutants | 85% of the draw, 70% in control logic | 28 of 30, 20 of 20 |
-| Equivalence | netlist equal to RTL | proved, synthesized and final netlists (sign-off's equiv and rtl) |
-| Error-flag bound | 80 core cycles | 79 at its worst at both grades |
-| Routability | each of the three global routes passes without overflow let through, at most 50 gcell edges over adjusted capacity, each with a free track | placement stage: 2,227 edges, overflow let through, 4 edges without a free track; after the tree: overflow let through (`make check-groute-place`, `make check-groute-route`): **open** |
-| M6 crossings of the central channel | each pin band within 90% of its free tracks | 1,912 west and 2,085 east against a need of 1,584; south read band 460 and 468 against 443 (`make check-m6-budget`): **open** |
-| Second detailed route | recorded at another thread count | 0 violations at four threads, DEF byte-identical to three threads (run route-4t) |
+| Target | Specification | Base (release 2.1 with spares) | ECO 2 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF PASS with `--release` at 900 MHz (30 checks, base-900) and 800 MHz (30 checks, base-800) | SIGNOFF PASS at 900 MHz: 29 checks with `--record` (eco-900) and 30 with `--release` (eco-900r); the 800 MHz `--record` run had not finished when this was written, so no verdict is claimed there |
+| Core clock, 900 MHz grade | 1.111 ns at SS, 0.63 V, 100 C; setup at least +15 ps | +38.6 ps (crossbar port 4 select to its register; release 2.1: +43.1) | +38.6 ps, the base's path and figure (eco-900) |
+| Core clock, 800 MHz grade | 1.25 ns; setup at least +150 ps | +173.5 ps on the same layout (release 2.1: +178.0) | not measured (eco-800 had not finished) |
+| Hold, every mode and corner | at least +10 ps at FF | +10.38 ps at FF at 900 MHz, +10.38 ps at 800 MHz | +10.38 ps at FF at 900 MHz |
+| Scan shift | 100 MHz | +348.2 ps setup at SS | +348.2 ps |
+| Clock slew | 60 ps at TT in both modes and grades | 25.9 ps at the worst register clock pin, spare flops among the 11,399 pins | 25.9 ps |
+| Throughput | 1,536 + 131,072 / LANES cycles a wordline | 2,048 cycles at LANES 256 at both grades | 2,048 cycles on the patched bench |
+| Error-flag bound | 80 core cycles | 79 at both grades | 79 at both grades, on a two-beat kind 3 |
+| Port skew | sign-off's bar | 19.4 ps at SS | 19.4 ps |
+| Static IR drop, sign-off | 3% per rail at each grade | 1.20% VDD, 1.49% VSS at 900 MHz; 1.07% and 1.33% at 800 MHz; estimate, macros typical-only | 1.20% VDD, 1.49% VSS at 900 MHz |
+| Power | for information | 284.9 mW at 900 MHz, 254.8 mW at 800 MHz, on the workload at TT, estimate | 284.9 mW at 900 MHz |
+| Frozen against release 2.1 (base) and the base (ECO) | no cell of release 2.1 moved; ECO: cells added, removed, resized, moved 0, nets rerouted at most 4, base layers, M5 to M7 and V4 to V6 unchanged | 0 cells moved or removed, 1,629 spare cells added, pins, pin order, ports and outline unchanged | cells added, removed, resized and moved 0; 4 nets rerouted; ports, pins, pin order, outline, base layers, M5, M6, M7, V4, V5 and V6: 0 changes (sign-off's frozen and goals, eco-900) |
+| Spare cells | every flop within the spare reach of a whole group; every spare flop a sink of its tree within the slew limit | 89 groups, 1,629 cells, 155.3 um2; every flop within 14.77 um of a group (reach 15 um); 76 spare flops on leaves, within 2.21 um of a sink (`make check-spares`) | two spares used, 3.3 and 5.7 um from their gates |
+| Equivalence | netlist equal to RTL | proved (sign-off's equiv and rtl) | proved (sign-off's equiv and rtl), and equal to the patched synthesized netlist at all 28,372 compare points (`make eco2-equivalence`) |
+| Masks that differ from the base | none below M1 | | M2, V1, V2, M3, V3, M4 (`make check-eco2-masks`) |
+| SLVT share | at most 32% of cells | 1.5% | 1.5% |
+| Signal layers | M2 to M7 | no shape above M7 (`make check-gds-layers`) | no shape above M7 |
+| Grid tracks | M6 at most 20%, M7 at most 25% | 14.4% of M6, 22.0% of M7 (`make check-grid-tracks`) | the base's (M5 to M7 held) |
+| Drop with the top's feed rows | at most 21 mV per rail at 900 MHz power | 16.4 mV VDD, 18.3 mV VSS (`make ir-feed-pitch`) | the base's grid |
+| Drop fed at the strap ends | 3% per rail | 58.8 mV VDD, 63.9 mV VSS: **fails** (`make check-ir-edge`), as in every release | the base's grid |
+| Scan chains | every chain shifts; scan port buffers at their pins | 8 chains shift, the 76 spare flops outside them (`make check-scan`); port buffers within 4.84 um | 8 chains shift on the ECO's netlist |
+| Coverage, mutants | 90% lines and branches; 85% of the draw, 70% in control | 100% / 100%; 28 of 30, 20 of 20 | 100% / 100%; 28 of 30, 20 of 20; and 24 of 24 mutants drawn in the patch's lines caught (`make eco2-mutants`) |
+| Routing, DRC and LVS | no violation | 0 router violations, DRC deck passes (no class beyond a stock block's), LVS clean | 0 router violations on the 4 rerouted nets, DRC deck passes, LVS clean (eco-900) |
+| Routability | three global routes within 50 gcell edges over capacity | release 2.1's placement and routes, unchanged: 2,227 edges at the placement stage, overflow let through: **open** (`signoff/pending`) | the base's |
+| M6 crossings of the central channel | each pin band within 90% of its free tracks | south read band 460 and 468 against 443: **open** | the base's |
 
 ## Building and testing
 
 Every result is rebuilt by make from this checkout and the installed tools; the tools and the
 step each runs are listed in `tools/README.rst`. Sign-off is the machine's `signoff` command,
-which the project needs installed, configured in `signoff/heulandite.toml` (800 MHz) and
-`signoff/heulandite_f900.toml` (900 MHz), which share `signoff/layout.toml`.
+which the project needs installed. It is configured in `signoff/heulandite.toml` (800 MHz) and
+`signoff/heulandite_f900.toml` (900 MHz) for the base, and `signoff/heulandite_eco2.toml` and
+`signoff/heulandite_f900_eco2.toml` for ECO 2 on it; all four share `signoff/common.toml`, and
+the base's two share `signoff/layout.toml`.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutants checks on the 800 MHz
-configuration and lock, design and bench on the 900 MHz one, synthesis at 1.111 ns with its own
-checks, the layout through placement at the 900 MHz constraints, the pins against release 1.2's,
-equivalence of the placed netlist, sign-off's early checks of both grades on the placed DEF,
-and the project's floorplan, scan, reset, grid and fault checks. It passed on clean clones of
-commit b4cc317 (17 minutes) and a487fdb (25 minutes, on cores shared with the release run).
+configuration, lock, design and bench on the 900 MHz one and on ECO 2's 800 MHz one (the patched
+bench on the patched RTL), synthesis at 1.111 ns with its own checks, the layout through
+placement at the 900 MHz constraints, the pins against release 1.2's, equivalence of the placed
+netlist, sign-off's early checks of both grades on the placed DEF, and the project's floorplan,
+scan, reset, grid and fault checks.
 
-`make signoff` rebuilds the layout to GDS and runs the whole sign-off at both grades, then the
-project's own checks: SLVT share, floorplan, scan shift, grid tracks, four-state reset, GDS
-layers, the edge-fed drop, the drop with the top's feed rows (`make ir-feed-pitch`), the pins
-and abstract against release 1.2's, the hand-off views with their checks at both grades, the
-abstract in a top-level session, the hold census, the deadlock-flag bench, the scan port
-buffers, the routability of the three global routes and the M6 crossings per band (with the
-count by unit and the congestion map), each check with its bad input where it has one. CI runs
-the routability and M6 budget checks only on their bad inputs, because the released layout fails
-them (`signoff/pending`). The flow runs the tree and routing stages on 3 threads and the ECO round
-on 8; detailed routing of the release's global route gave the same DEF at 4 threads. `make handoff` alone writes the hand-off views into `build/handoff/`. `make model` runs
-the Murphi models and their weakened designs (outside CI, 5 minutes), and `make table-mutants`
-the mutants drawn in the RTL lines that differ from release 1.1 (outside CI, 2 hours).
+`make signoff` rebuilds the base to GDS (release 2.1's flow, then the spare stage) and ECO 2 on
+it, runs the sign-off command on the base's two configurations side by side and then on the
+ECO's two, and then the project's own checks. For the base: SLVT share, floorplan, scan shift,
+grid tracks, four-state reset, GDS layers, the edge-fed drop, the drop with the top's feed rows,
+the pins and abstract against release 1.2's, the hand-off views with their checks at both
+grades, the abstract in a top-level session, the hold census, the deadlock-flag bench, the scan
+port buffers, the spare cells (`make check-spares`), the routability of the three global routes
+and the M6 crossings per band. For ECO 2: the difference found by equivalence against the
+patched netlist (`make eco2-diff`), the ECO's netlist proved equal to the patched one
+(`make eco2-equivalence`), the masks that differ from the base's GDS (`make check-eco2-masks`),
+GDS layers, SLVT share, scan shift, four-state reset and the deadlock-flag bench on the patched
+RTL, and the hand-off views against the base's. Each check with its bad input where it has one.
+The flow runs the tree and routing stages on 3 threads and the ECO round on 8. `make model` runs
+the Murphi models of the base and of ECO 2 (outside CI), `make eco2-mutants` the mutants drawn in
+ECO 2's RTL lines (outside CI, about 40 minutes), and `make table-mutants` those of release 2.0's
+table logic (outside CI, 2 hours).
 
 ## Repository
 
@@ -135,7 +141,8 @@ the mutants drawn in the RTL lines that differ from release 1.1 (outside CI, 2 h
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC for `func` at 800 MHz, `func` at 900 MHz (reads the first) and `shift` |
 | `designs/` | the 900 MHz grade's design description |
-| `flow/` | stack reduction, floorplan, pins, grid, scan, placement, routing, ECO and hand-off scripts, and release 1.2's pin and abstract references |
+| `flow/` | stack reduction, floorplan, pins, grid, scan, placement, routing, ECO round, spare cells, held routing and hand-off scripts, and release 1.2's pin and abstract references |
+| `eco/eco2/` | ECO 2's RTL, bench and model patches, the make rules that apply them to a copy and build the ECO, and its mutants check |
 | `tools/` | the make include and scripts that name the tools |
 | `scripts/`, `tests/` | the project's own checks and their bad inputs |
 | `signoff/` | sign-off configurations, locked limits and pending items |
