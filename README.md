@@ -56,13 +56,13 @@ with the machine's tools; each commit holds its own scripts and configurations.
 | 1.2 | a00d02b | release 1.1 with ECO 1 as a database ECO (`make signoff` rebuilds 1.1 and the ECO) | release-1.2 |
 | 2.0 | d39fea3 | ECO 1 in the RTL, one layout at 900 and 800 MHz | release-2.0 |
 | 2.1 | 242168f | release 2.0 with clock trees built to the slew limit and scan port buffers at their pins | release-2.1 |
-| 2.2 | 3e9ab71 | release 2.1 with spare cells, and ECO 2 on it in metal only | base-900, base-800, eco-900, eco-800, eco-900r (working build) |
+| 2.2 | 3e9ab71 | release 2.1 with spare cells, and ECO 2 on it in metal only | base-900, base-800, eco-900, eco-900r (working build) |
 
 ## Targets and measured results
 
 Runs on the working build of commit 3e9ab71 (`runs/release_2_2.rst`): base-900 and base-800 are
-`signoff run ... --release` on the base's configurations, eco-900 and eco-800 `signoff run ... --record`
-on ECO 2's, and eco-900r `--release` on ECO 2's 900 MHz configuration. Where two grades are given, the
+`signoff run ... --release` on the base's configurations, eco-900 `signoff run ... --record` and
+eco-900r `--release` on ECO 2's 900 MHz configuration. Where two grades are given, the
 900 MHz figure comes first. The routed picture is still release 2.1's; the spares sit on free
 sites and do not change it at this scale.
 
