@@ -116,8 +116,10 @@ ECO 2 mutants in the patch's lines                24 of 24 caught (seed 1, and s
 Hand-off views (base)                             written; LEF abstract, pins and pin order equal
                                                   to release 1.2's, with bad inputs failing;
                                                   abstract in a top-level session PASS; hold
-                                                  census 924 cells; timing-model and SDC-view
-                                                  checks had not finished when this was written
+                                                  census 924 cells; timing model within
+                                                  1.2 ps of flat timing at every port (SS, TT,
+                                                  FF, both grades, shift); SDC views within
+                                                  0.1 ps
 ECO 2's hand-off views                            not run (they read the 800 MHz ECO run's
                                                   parasitics)
 ================================================  ===========================================

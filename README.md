@@ -83,6 +83,7 @@ sites and do not change it at this scale.
 | Spare cells | every flop within the spare reach of a whole group; every spare flop a sink of its tree within the slew limit | 89 groups, 1,629 cells, 155.3 um2; every flop within 14.77 um of a group (reach 15 um); 76 spare flops on leaves, within 2.21 um of a sink (`make check-spares`) | two spares used, 3.3 and 5.7 um from their gates |
 | Equivalence | netlist equal to RTL | proved (sign-off's equiv and rtl) | proved (sign-off's equiv and rtl), and equal to the patched synthesized netlist at all 28,372 compare points (`make eco2-equivalence`) |
 | Masks that differ from the base | none below M1 | | M2, V1, V2, M3, V3, M4 (`make check-eco2-masks`) |
+| Hand-off model and SDC views | model within 8 ps of flat timing at every port; SDC views equal to the own constraints | model within 1.2 ps, SDC views within 0.1 ps, at SS, TT and FF (`make check-handoff-timing`, `make check-handoff-sdc`); LEF abstract and pins equal to release 1.2's | the ECO's views not checked yet |
 | SLVT share | at most 32% of cells | 1.5% | 1.5% |
 | Signal layers | M2 to M7 | no shape above M7 (`make check-gds-layers`) | no shape above M7 |
 | Grid tracks | M6 at most 20%, M7 at most 25% | 14.4% of M6, 22.0% of M7 (`make check-grid-tracks`) | the base's (M5 to M7 held) |
