@@ -2413,8 +2413,8 @@ must be caught.
    * - ECO bench at 800 and 900 MHz
      - All twelve runs pass at both grades, the no-op cases in the run
        ``+test=deadlock+noop``, since sign-off takes at most twelve runs
-       (sign-off's bench check, run eco-900, and the function runs of the
-       ECO's configurations). On the base RTL the no-op cases fail (89
+       (sign-off's bench check, runs eco-900, rel-e900r and rel-e800r,
+       and the function runs of the ECO's configurations). On the base RTL the no-op cases fail (89
        checks fire in that run, 44 in the errors run).
    * - Error-flag bound, two-beat kind 3
      - 79 core cycles at its worst at 1.25 and at 1.111 ns, against 80
@@ -2430,7 +2430,8 @@ must be caught.
      - EQUIVALENT at all 28,372 compare points, the ECO's final netlist
        against the patched synthesized netlist with the registers paired
        one to one. Sign-off's equiv and rtl checks pass on the ECO's
-       900 MHz configuration (run eco-900).
+       configurations at both grades (runs eco-900, rel-e900r and
+       rel-e800r).
 
 Targets of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -70,6 +70,12 @@ base-900     sign-off       +38.6           0            +10.38       n/a       
 base-800     sign-off       +173.5          0            +10.38       n/a          0            9,411.8      release_2_2.rst
 eco-900      sign-off       +38.6           0            +10.38       n/a          0            9,411.8      release_2_2.rst
 eco-900r     sign-off       +38.6           0            +10.38       n/a          0            9,411.8      release_2_2.rst
+release-2.2  make signoff   +38.6 / +173.5  0            +10.38       n/a          0            9,411.8      release_2_2.rst
+rel-b800     sign-off       +173.5          0            +10.38       n/a          0            9,411.8      release_2_2.rst
+rel-b900r    sign-off       +38.6           0            +10.38       n/a          0            9,411.8      release_2_2.rst
+rel-b800r    sign-off       +173.5          0            +10.38       n/a          0            9,411.8      release_2_2.rst
+rel-e900r    sign-off       +38.6           0            +10.38       n/a          0            9,411.8      release_2_2.rst
+rel-e800r    sign-off       +173.5          0            +10.38       n/a          0            9,411.8      release_2_2.rst
 ============ ============== =============== ============ ============ ============ ============ ============ ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with

@@ -28,23 +28,25 @@ This is release 2.2 of the block, one release with two layouts, as release 1.2 w
   outputs; no cell is added, removed, moved or resized, four nets change, and M5 to M7 with V4 to
   V6 keep every shape. The masks that differ from the base are M2, V1, V2, M3, V3 and M4.
 
-Its figures come from runs on this session's working build of commit 3e9ab71, listed in
-`runs/release_2_2.rst`: `signoff run ... --release` on both base configurations (runs base-900
-and base-800), `signoff run ... --record` and then `--release` on the ECO's 900 MHz
-configuration (eco-900, eco-900r). The ECO's 800 MHz run (eco-800) had not ended when this was
-written, so it gives no figure here. `make signoff` on a clean checkout
-with an empty build folder was **not run** for this release, so these are not the clean-checkout
-figures that earlier releases give.
+Its figures come from `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 398e3db
+with the build folder started empty (run release-2.2), and from `signoff run ... --release` on
+all four configurations in that clone (runs rel-b900r, rel-b800r, rel-e900r, rel-e800r), recorded
+in `runs/release_2_2.rst`. Inside `make signoff`, the base's 800 MHz record run was stopped by the
+kernel's out-of-memory killer, because a third sign-off run had been started on the machine
+beside it; it ran again alone in the clone (run rel-b800) before ECO 2's pair. The clean build's
+layouts are byte for byte those of the working build that made the earlier runs of that record.
 
-What is signed off: the base at both grades, SIGNOFF PASS with `--release` (30 checks each), and ECO 2 at 900 MHz, SIGNOFF PASS with `--release` (30 checks, after a `--record` run with 29). ECO 2 at 800 MHz has no verdict: its run had not ended when this was written. The spare check finds every register within 14.77 um of a whole
-spare group, and the base's frozen table shows that no cell of release 2.1 moved. What stays
-open is as in release 2.1 (`signoff/pending`): the routability of release 2.1's placement and
-the M6 band budget, which the project's own checks judge and fail, and the edge-fed drop.
-Release 2.2 did not work on them. Other open points, each in its record: the spare flop on the
-leaf that launches the worst path costs 4.5 ps of setup at both grades (`runs/spares_2.rst`);
-13 spare groups have no flop; mutants 8 and 28 of sign-off's draw still survive; the SRAM
-macros have typical-only timing views, so paths through them, the power and the drops are
-estimates.
+What is signed off: the base and ECO 2 at both grades, each SIGNOFF PASS with `--record` (29
+checks) and with `--release` (30 checks). The spare check finds every register within 14.77 um
+of a whole spare group, and the base's frozen table shows that no cell of release 2.1 moved.
+`make signoff` ended failing on the killed run and on the four items of `signoff/pending`, and
+on nothing else. What stays open is as in release 2.1: the routability of release 2.1's
+placement and the M6 band budget, which the project's own checks judge and fail, and the
+edge-fed drop. Release 2.2 did not work on them. Other open points, each in its record: the
+spare flop on the leaf that launches the worst path costs 4.5 ps of setup at both grades
+(`runs/spares_2.rst`); 13 spare groups have no flop; mutants 8 and 28 of sign-off's draw still
+survive; the SRAM macros have typical-only timing views, so paths through them, the power and
+the drops are estimates.
 
 Earlier releases and how to rebuild them: check out the commit and run `make signoff` there,
 with the machine's tools; each commit holds its own scripts and configurations.
@@ -56,34 +58,35 @@ with the machine's tools; each commit holds its own scripts and configurations.
 | 1.2 | a00d02b | release 1.1 with ECO 1 as a database ECO (`make signoff` rebuilds 1.1 and the ECO) | release-1.2 |
 | 2.0 | d39fea3 | ECO 1 in the RTL, one layout at 900 and 800 MHz | release-2.0 |
 | 2.1 | 242168f | release 2.0 with clock trees built to the slew limit and scan port buffers at their pins | release-2.1 |
-| 2.2 | 3e9ab71 | release 2.1 with spare cells, and ECO 2 on it in metal only | base-900, base-800, eco-900, eco-900r (working build) |
+| 2.2 | 398e3db | release 2.1 with spare cells, and ECO 2 on it in metal only | release-2.2 |
 
 ## Targets and measured results
 
-Runs on the working build of commit 3e9ab71 (`runs/release_2_2.rst`): base-900 and base-800 are
-`signoff run ... --release` on the base's configurations, eco-900 `signoff run ... --record` and
-eco-900r `--release` on ECO 2's 900 MHz configuration. Where two grades are given, the
-900 MHz figure comes first. The routed picture is still release 2.1's; the spares sit on free
-sites and do not change it at this scale.
+Runs in a clean clone of commit 398e3db (`runs/release_2_2.rst`): release-2.2 is
+`make signoff SIGNOFF_ARGS=--record` with the build started empty, rel-b800 the base's 800 MHz
+record run again after the first was killed, and rel-b900r, rel-b800r, rel-e900r and rel-e800r
+`signoff run ... --release` on the base's and ECO 2's configurations. Where two grades are given,
+the 900 MHz figure comes first. The routed picture is the base's final DEF (working build, whose
+DEF is byte for byte the release run's).
 
 | Target | Specification | Base (release 2.1 with spares) | ECO 2 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF PASS with `--release` at 900 MHz (30 checks, base-900) and 800 MHz (30 checks, base-800) | SIGNOFF PASS at 900 MHz: 29 checks with `--record` (eco-900) and 30 with `--release` (eco-900r); the 800 MHz `--record` run had not finished when this was written, so no verdict is claimed there |
-| Core clock, 900 MHz grade | 1.111 ns at SS, 0.63 V, 100 C; setup at least +15 ps | +38.6 ps (crossbar port 4 select to its register; release 2.1: +43.1) | +38.6 ps, the base's path and figure (eco-900) |
-| Core clock, 800 MHz grade | 1.25 ns; setup at least +150 ps | +173.5 ps on the same layout (release 2.1: +178.0) | not measured (eco-800 had not finished) |
-| Hold, every mode and corner | at least +10 ps at FF | +10.38 ps at FF at 900 MHz, +10.38 ps at 800 MHz | +10.38 ps at FF at 900 MHz |
+| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF PASS at 900 and 800 MHz: 29 checks with `--record` (release-2.2, rel-b800) and 30 with `--release` (rel-b900r, rel-b800r) | SIGNOFF PASS at 900 and 800 MHz: 29 checks with `--record` (release-2.2) and 30 with `--release` (rel-e900r, rel-e800r) |
+| Core clock, 900 MHz grade | 1.111 ns at SS, 0.63 V, 100 C; setup at least +15 ps | +38.6 ps (crossbar port 4 select to its register; release 2.1: +43.1) | +38.6 ps, the base's path and figure |
+| Core clock, 800 MHz grade | 1.25 ns; setup at least +150 ps | +173.5 ps on the same layout (release 2.1: +178.0) | +173.5 ps |
+| Hold, every mode and corner | at least +10 ps at FF | +10.38 ps at FF at 900 MHz, +10.38 ps at 800 MHz | +10.38 ps at both grades |
 | Scan shift | 100 MHz | +348.2 ps setup at SS | +348.2 ps |
 | Clock slew | 60 ps at TT in both modes and grades | 25.9 ps at the worst register clock pin, spare flops among the 11,399 pins | 25.9 ps |
 | Throughput | 1,536 + 131,072 / LANES cycles a wordline | 2,048 cycles at LANES 256 at both grades | 2,048 cycles on the patched bench |
 | Error-flag bound | 80 core cycles | 79 at both grades | 79 at both grades, on a two-beat kind 3 |
 | Port skew | sign-off's bar | 19.4 ps at SS | 19.4 ps |
-| Static IR drop, sign-off | 3% per rail at each grade | 1.20% VDD, 1.49% VSS at 900 MHz; 1.07% and 1.33% at 800 MHz; estimate, macros typical-only | 1.20% VDD, 1.49% VSS at 900 MHz |
-| Power | for information | 284.9 mW at 900 MHz, 254.8 mW at 800 MHz, on the workload at TT, estimate | 284.9 mW at 900 MHz |
-| Frozen against release 2.1 (base) and the base (ECO) | no cell of release 2.1 moved; ECO: cells added, removed, resized, moved 0, nets rerouted at most 4, base layers, M5 to M7 and V4 to V6 unchanged | 0 cells moved or removed, 1,629 spare cells added, pins, pin order, ports and outline unchanged | cells added, removed, resized and moved 0; 4 nets rerouted; ports, pins, pin order, outline, base layers, M5, M6, M7, V4, V5 and V6: 0 changes (sign-off's frozen and goals, eco-900) |
+| Static IR drop, sign-off | 3% per rail at each grade | 1.20% VDD, 1.49% VSS at 900 MHz; 1.07% and 1.33% at 800 MHz; estimate, macros typical-only | 1.20% VDD, 1.49% VSS at 900 MHz; 1.07% and 1.33% at 800 MHz |
+| Power | for information | 284.9 mW at 900 MHz, 254.8 mW at 800 MHz, on the workload at TT, estimate | 284.9 mW at 900 MHz, 254.8 mW at 800 MHz |
+| Frozen against release 2.1 (base) and the base (ECO) | no cell of release 2.1 moved; ECO: cells added, removed, resized, moved 0, nets rerouted at most 4, base layers, M5 to M7 and V4 to V6 unchanged | 0 cells moved or removed, 1,629 spare cells added, pins, pin order, ports and outline unchanged | cells added, removed, resized and moved 0; 4 nets rerouted; ports, pins, pin order, outline, base layers, M5, M6, M7, V4, V5 and V6: 0 changes (sign-off's frozen and goals, both grades) |
 | Spare cells | every flop within the spare reach of a whole group; every spare flop a sink of its tree within the slew limit | 89 groups, 1,629 cells, 155.3 um2; every flop within 14.77 um of a group (reach 15 um); 76 spare flops on leaves, within 2.21 um of a sink (`make check-spares`) | two spares used, 3.3 and 5.7 um from their gates |
 | Equivalence | netlist equal to RTL | proved (sign-off's equiv and rtl) | proved (sign-off's equiv and rtl), and equal to the patched synthesized netlist at all 28,372 compare points (`make eco2-equivalence`) |
 | Masks that differ from the base | none below M1 | | M2, V1, V2, M3, V3, M4 (`make check-eco2-masks`) |
-| Hand-off model and SDC views | model within 8 ps of flat timing at every port; SDC views equal to the own constraints | model within 1.2 ps, SDC views within 0.1 ps, at SS, TT and FF (`make check-handoff-timing`, `make check-handoff-sdc`); LEF abstract and pins equal to release 1.2's | the ECO's views not checked yet |
+| Hand-off model and SDC views | model within 8 ps of flat timing at every port; SDC views equal to the own constraints | model within 1.2 ps, SDC views within 0.1 ps, at SS, TT and FF (`make check-handoff-timing`, `make check-handoff-sdc`); LEF abstract and pins equal to release 1.2's | the ECO's views: model within 1.2 ps, SDC views within 0.1 ps; LEF abstract and pin order equal to the base's (`make check-eco2-views`) |
 | SLVT share | at most 32% of cells | 1.5% | 1.5% |
 | Signal layers | M2 to M7 | no shape above M7 (`make check-gds-layers`) | no shape above M7 |
 | Grid tracks | M6 at most 20%, M7 at most 25% | 14.4% of M6, 22.0% of M7 (`make check-grid-tracks`) | the base's (M5 to M7 held) |
@@ -91,7 +94,7 @@ sites and do not change it at this scale.
 | Drop fed at the strap ends | 3% per rail | 58.8 mV VDD, 63.9 mV VSS: **fails** (`make check-ir-edge`), as in every release | the base's grid |
 | Scan chains | every chain shifts; scan port buffers at their pins | 8 chains shift, the 76 spare flops outside them (`make check-scan`); port buffers within 4.84 um | 8 chains shift on the ECO's netlist |
 | Coverage, mutants | 90% lines and branches; 85% of the draw, 70% in control | 100% / 100%; 28 of 30, 20 of 20 | 100% / 100%; 28 of 30, 20 of 20; and 24 of 24 mutants drawn in the patch's lines caught (`make eco2-mutants`) |
-| Routing, DRC and LVS | no violation | 0 router violations, DRC deck passes (no class beyond a stock block's), LVS clean | 0 router violations on the 4 rerouted nets, DRC deck passes, LVS clean (eco-900) |
+| Routing, DRC and LVS | no violation | 0 router violations, DRC deck passes (no class beyond a stock block's), LVS clean | 0 router violations on the 4 rerouted nets, DRC deck passes, LVS clean (both grades) |
 | Routability | three global routes within 50 gcell edges over capacity | release 2.1's placement and routes, unchanged: 2,227 edges at the placement stage, overflow let through: **open** (`signoff/pending`) | the base's |
 | M6 crossings of the central channel | each pin band within 90% of its free tracks | south read band 460 and 468 against 443: **open** | the base's |
 
