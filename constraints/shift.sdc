@@ -69,9 +69,9 @@ set_input_delay {*}$hub_outside -add_delay -max 3000 [get_ports scan_en]
 set_input_delay {*}$hub_outside -add_delay -min 0 [get_ports scan_en]
 
 # Raw resets
-# Both reset ports are asynchronous and reach only the first stage of their synchronizer. Each is
-# given its own clock at no delay, then bounded to one hub period without a hold check, since the
-# synchronizer takes any arrival.
+# Both reset ports are asynchronous and reach only the first stage of a synchronizer, hub_rst_n in
+# the hub domain and core_rst_n in both. Each is given its own clock at no delay, then bounded to
+# one hub period without a hold check, since a synchronizer takes any arrival.
 set_input_delay {*}$core_outside -max 0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$hub_outside -max 0 [get_ports hub_rst_n]

@@ -722,7 +722,11 @@ Each reset port is synchronized in its own domain by two flops and a
 register, then carried into the other domain through another synchronizer,
 because the FIFO and the credit link must be cleared on both sides whenever
 either side is reset. No register has an asynchronous reset, since ASAP7 has
-no scan flop with one.
+no scan flop with one. ``core_rst_n`` is also sampled by a synchronizer of its
+own in the hub domain, whose output holds ``hub_credit_init`` high directly.
+Through the core domain the core reset reaches the hub a few hub cycles late,
+and an initialization that ended in between would let ``hub_credit_init``
+fall during the reset.
 
 .. list-table::
    :header-rows: 1

@@ -17,6 +17,7 @@ module hl_reset_ctrl (
 
   logic core_rst_n_sync;
   logic hub_rst_n_sync;
+  logic core_rst_n_hub_sync;
   logic hub_reset;
   logic hub_reset_at_core;
   logic core_rst_at_hub;
@@ -34,6 +35,15 @@ module hl_reset_ctrl (
     .clk (hub_clk),
     .d   (hub_rst_n),
     .q   (hub_rst_n_sync)
+  );
+
+  // The raw core reset is also sampled on hub_clk. Through the core domain it
+  // reaches the hub a few cycles late, and an initialization that ends in
+  // between would let hub_credit_init fall while the core reset is on.
+  hl_sync u_core_rst_hub_sync (
+    .clk (hub_clk),
+    .d   (core_rst_n),
+    .q   (core_rst_n_hub_sync)
   );
 
   // Core domain
@@ -67,7 +77,7 @@ module hl_reset_ctrl (
   always_ff @(posedge hub_clk) begin
     hub_reset <= ~hub_rst_n_sync;
     hub_flush <= ~hub_rst_n_sync | core_rst_at_hub;
-    hub_credit_init <= ~hub_rst_n_sync | core_rst_at_hub | core_busy_at_hub;
+    hub_credit_init <= ~hub_rst_n_sync | ~core_rst_n_hub_sync | core_rst_at_hub | core_busy_at_hub;
   end
 
 endmodule

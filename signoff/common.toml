@@ -43,7 +43,7 @@ reason = "flops become scan flops and the chains are stitched after the floorpla
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hub_rst_n"]
-reason = "raw reset ports, asynchronous to both clocks; each reaches only the first stage of its own two-flop synchronizer"
+reason = "raw reset ports, asynchronous to both clocks; each reaches only the first stage of a two-flop synchronizer, hub_rst_n in the hub domain and core_rst_n in both domains"
 
 [[crossing]]
 scheme = "synchroniser"

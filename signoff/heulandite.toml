@@ -11,9 +11,9 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 2.2's base is release 2.1's routed block with spare cells on its free sites. Every cell of
-# release 2.1 keeps its place; fill comes out only where a spare goes, which the check does not count.
+# The base is the routed block with spare cells on its free sites. Every cell of the routed block
+# keeps its place; fill comes out only where a spare goes, which the check does not count.
 [frozen]
 start = "build/layout/9_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "spares go onto free sites of the signed-off routed block, which the top already holds, so no cell of it may move"
+reason = "spares go onto free sites of the routed block, whose timing, tree and routes are closed before they come, so no cell of it may move"
