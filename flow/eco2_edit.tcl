@@ -15,31 +15,68 @@ read_spef $::env(ECO_BASE_SPEF)
 # In the length flag, the configuration-kind term ANDs (kind != 3) into an
 # OA211 from the kind registers' inverted outputs; its A1 taken to 1 leaves
 # (kind != 0). In the rule flag, an AO332's B term is the reserved-kind
-# decode, accept & kind[0] & kind[1]; its B2 taken to 0 removes it. Each pin
-# is checked for the signal that the change assumes before anything moves.
+# decode, accept & kind[0] & kind[1]; its B2 taken to 0 removes it. Synthesis
+# names these gates afresh on every netlist, so each is found in its flag's
+# fan-in by its function and the signal on its pin, and exactly one must match.
 set kind_0_n [[[$block findInst {u_ingress_fifo.fifo_data[0]$_DFF_P_}] findITerm QN] getNet]
 set kind_1_n [[[$block findInst {u_ingress_fifo.fifo_data[1]$_DFF_P_}] findITerm QN] getNet]
 set changes {
-    {_049488_ A1 kind_1_n 1 {u_parser.irq_error[0]$_DFF_P_}}
-    {_049665_ B2 kind_1 0 {u_parser.irq_error[2]$_DFF_P_}}
+    {OA211* A1 kind_1_n 1 {u_parser.irq_error[0]$_DFF_P_}}
+    {AO332* B2 kind_1 0 {u_parser.irq_error[2]$_DFF_P_}}
 }
 
-# the pin that changes, on the signal that the change assumes
-proc changed_pin {gate pin signal} {
-    set iterm [[$::block findInst $gate] findITerm $pin]
+# whether a pin is on the signal that the change assumes
+proc on_signal {iterm signal} {
     set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
     if {$signal eq "kind_1_n"} {
-        set found [expr {$net eq $::kind_1_n}]
-    } else {
-        set driver [$net getFirstOutput]
-        set input [lindex [lmap term [[$driver getInst] getITerms] \
-            {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
-        set found [expr {[string match INV* [[[$driver getInst] getMaster] getName]] && [$input getNet] eq $::kind_1_n}]
+        return [expr {$net eq $::kind_1_n}]
     }
-    if {!$found} {
-        error "eco2: $gate/$pin is not on $signal, so the base is not the one the change was found on"
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} {
+        return 0
     }
-    return $iterm
+    set input [lindex [lmap term [[$driver getInst] getITerms] \
+        {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    return [expr {[$input getNet] eq $::kind_1_n}]
+}
+
+# the one gate of the given function in a flop's fan-in, up to four levels deep,
+# whose pin is on the signal
+proc changed_pin {flop masters pin signal} {
+    set found {}
+    set seen [dict create]
+    set nets [list [[[$::block findInst $flop] findITerm D] getNet]]
+    for {set level 0} {$level < 4} {incr level} {
+        set next {}
+        foreach net $nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            set iterm [$inst findITerm $pin]
+            if {[string match $masters [[$inst getMaster] getName]] && $iterm ne "NULL" && [on_signal $iterm $signal]} {
+                lappend found $iterm
+            }
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                    lappend next [$term getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $found] != 1} {
+        error "eco2: [llength $found] gates $masters in the fan-in of $flop have $pin on $signal, where the change assumes one"
+    }
+    return [lindex $found 0]
 }
 
 # Spare functions that give a constant with their inputs tied low
@@ -115,9 +152,10 @@ puts $report "gate\tpin\told_net\tvalue\tflop\tbase_slack_ss_ps\tspare\tspare_ma
 set new_nets {}
 set pins {}
 foreach change $changes {
-    lassign $change gate pin signal value flop
-    set iterm [changed_pin $gate $pin $signal]
+    lassign $change masters pin signal value flop
+    set iterm [changed_pin $flop $masters $pin $signal]
     set inst [$iterm getInst]
+    set gate [$inst getName]
 
     # slack of the flag's path at SS, at 900 MHz, before the change
     set gate_output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
