@@ -479,8 +479,8 @@ is 0 on every timed port. The budgets are the same in ns at both grades.
    * - ``scan_en``
      - in
      - both
-     - held at 0
-     - 375 ps (core), 300 ps (hub)
+     - held at 0 in sign-off; 375 ps (core), 300 ps (hub) where left free
+     - held at 1
    * - ``core_rst_n``, ``hub_rst_n``
      - in
      - own clock
@@ -616,7 +616,8 @@ What the hub must do
   last, and each configuration packet as one beat with ``s_axis_tlast``.
 * Keep one die open at a time. Start another die only after the UP of the
   open die's ``last`` or ``aggressor_only`` wordline has been sent.
-* Send runs of at least four wordlines. End a run before the end of a flash
+* Send runs of at least four wordlines to keep the block at full rate.
+  Shorter runs are legal. End a run before the end of a flash
   block with the next wordline's pages marked ``aggressor_only``, and send
   that wordline again with ``first`` when the die reopens. Use ``last`` only
   for the last wordline of a flash block.

@@ -282,7 +282,7 @@ base layout, or of any earlier release, flags every kind 3 as a rule error,
 which firmware cannot tell from a die-switch breach. No register shows which
 layout a part carries, so the firmware takes it from the controller's own
 revision. Where it must ask the block, it can send one one-beat kind 3 while
-``irq_error[2]`` is clear and fewer than seven pages are held, and read
+``irq_error[2]`` is clear and fewer than seven slots hold a page, and read
 ``irq_error[2]`` once the 80-cycle bound has passed. Set means the base
 layout, and a clear-errors packet with bit 66 then clears the flag.
 
@@ -384,20 +384,20 @@ sideband stay unchanged. Only a core reset takes ``m_axis_tvalid`` low
 without a transfer. With ``m_axis_tready`` always high and ``LANES`` = 256,
 a wordline takes 2,048 core cycles (2.56 us at 800 MHz, 2.276 us at 900 MHz)
 and wordlines of one run follow back to back. After a run that ends with an
-aggressor-only wordline, the first wordline of the next die starts about one
-page time late (Heulandite-PCR specification, Throughput and channel
-buffering). At ``LANES`` = 128 the compensation page takes 1,024 cycles and
+aggressor-only wordline, the first wordline of the next die starts at most
+520 core cycles late with the hub sending at full rate (Heulandite-PCR
+specification, Throughput and channel buffering). At ``LANES`` = 128 the compensation page takes 1,024 cycles and
 ``m_axis_tvalid`` may be low between its beats. ``LANES`` is a parameter of
 the top, set to 256 from the synthesis.
 
 Error flags
 -----------
 
-Each bit of ``irq_error`` is sticky. It is set at most 80 core cycles (100 ns
-at 800 MHz, 88.9 ns at 900 MHz) after the beat that shows the error is
-accepted on the ingress, provided that fewer
-than seven pages are held in the block when the header of that packet is
-accepted. With more held, a page ahead of it can wait at the parser for a
+Each bit of ``irq_error`` is sticky. ``irq_error`` shows the flag after at
+most 80 rising edges of ``core_clk`` (100 ns at 800 MHz, 88.9 ns at 900 MHz)
+that follow the ``hub_clk`` edge at which the beat that shows the error is
+accepted, provided that fewer than seven slots hold a page, complete or still
+arriving, when the header of that packet is accepted on the ingress. With more held, a page ahead of it can wait at the parser for a
 slot, and the flag follows soon after the parser takes the beat. The beat that
 shows an error is the header for every error found at the header, the beat
 with ``s_axis_tlast`` for a short page and data beat 511 for a long page.
@@ -546,8 +546,9 @@ edges that follow the fall of ``core_rst_n``, ``m_axis_tvalid`` is low.
      - As core reset
    * - ``irq_error``
      - Kept
-     - All clear
-     - All clear
+     - All clear after the first five ``core_clk`` edges that follow the
+       fall of ``core_rst_n``
+     - As core reset
 
 After a hub reset alone the hub resends from its last completed page onward,
 configuration packets included, because that page may have been lost in the
@@ -638,7 +639,10 @@ Where requests meet
        wordline ``w - 1`` reads the aggressor-only copy as its aggressor, and
        the reopened ``w`` leaves with its own pages.
    * - A reset while ``hub_credit_init`` is still high
-     - The initialization starts again. ``hub_credit_init`` stays high.
+     - The initialization starts again. From the third ``hub_clk`` edge
+       after the reset input falls, ``hub_credit_init`` is high. At the
+       first two it can still fall, because the reset has not yet passed
+       its synchronizer.
 
 The rows below hold for the ECO 2 layout. In the base layout each kind-3
 packet in them is dropped at its header with the rule error instead, and

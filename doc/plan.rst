@@ -485,11 +485,13 @@ Run length  Channel-engine buffer        Egress time lost at the switch
 
 At the die switch after an aggressor-only wordline, the copy holds three
 slots until the run's last victim has gone out, so the next die's first UP
-can only enter then, and the egress waits about 515 cycles for it. Each run
-also sends one extra wordline of pages, so a run of ``k`` needs
+can only enter then, and the egress waits one page time for it: the slot
+grant, 512 data beats and the read pipeline. The RTL gives 519 idle cycles
+at both grades with the hub at full rate, and the interface bounds them at
+520. Each run also sends one extra wordline of pages, so a run of ``k`` needs
 ``1,545 (k+1)`` core cycles of ingress while the egress spends
-``2,048 k + 515``. A run of two would need more ingress time than that
-(4,635 against 4,611), a run of three uses 93% of it and loses 8% of the
+``2,048 k + 519``. A run of two would need more ingress time than that
+(4,635 against 4,615), a run of three uses 93% of it and loses 8% of the
 egress time at the switch, and a run of four uses 89% and loses 6%. Runs of
 at least four wordlines are therefore assumed. A run that ends with ``last``
 has no such gap. A channel engine with less buffer than a run needs only
