@@ -634,3 +634,62 @@ layout or of the spare script are open until that run exists.
        base with two spares found no change to M5 to M7 or V4 to V6. In
        run eco2-a the cut branches lay on M1 to M3 and the new nets on M2
        to M4.
+
+Release 2.3 review
+------------------
+
+Findings I1 to I4 came from a review of the reset control's mend (a
+``hub_clk`` synchronizer of ``core_rst_n`` holding ``hub_credit_init``)
+against the specification's Resets section, the interface's reset rules and
+the RTL, after the layout of run release-2.3 had been built. The reviewer
+found no serious fault. The minimum reset lengths, the flush handshake, the
+release of ``hub_credit_init`` after the recount, both resets together in
+either order, the scan chains and the reset ports' bound were traced and
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - ``core_rst_n`` falls inside the setup window of the hub edge at
+       which an ending initialization's ``core_busy`` falls. The first
+       synchronizer stage resolves to the old level, ``hub_credit_init``
+       is low after the second and third edges and high from the fourth,
+       where the documents said from the third.
+     - minor
+     - The interface, integration notes and README say from the third
+       edge, or the fourth when the first sample resolves to the old
+       level. No RTL change.
+     - None in simulation, which cannot lose a sample; the locked bench
+       checks from the third edge with the fall 0.5 ns ahead of a hub edge
+   * - I2
+     - The specification's scan section gave 390 ``hub_clk`` flops in
+       chain 0, where the mended RTL has 392.
+     - minor
+     - Corrected to 392.
+     - The floorplan check's chain lengths and the scan shift simulation
+       (run release-2.3)
+   * - I3
+     - The specification called the ``hub_credit_init`` register new; the
+       new registers are the synchronizer's two flops.
+     - minor
+     - Reworded in the specification and the README.
+     - —
+   * - I4
+     - A low pulse on ``core_rst_n`` shorter than the minimum, caught by a
+       hub edge and by no core edge, raises ``hub_credit_init`` for one
+       cycle with no flush or recount, so the hub zeroes its count and is
+       returned nothing. Before the mend such a pulse did nothing, though
+       other pulses under the minimum already broke the flush handshake.
+     - minor
+     - The integration notes ask for each reset from a register, free of
+       glitches, with every low pulse at the minimum. The credit link's
+       comment on why ``hub_credit_init`` rises still names only a flush
+       or ``core_ready`` low, and is left as it is in this release.
+     - None; the input is outside the specification

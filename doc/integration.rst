@@ -6,8 +6,8 @@ write-cache hub and eight of the sixteen channel engines. The block is a hard
 macro on ASAP7 with the stack cut to M7, 348.408 x 174.420 um, with every
 signal port on its north edge and its supply pins on the M7 straps.
 
-Release 2.1 is the layout that the top holds today, and release 2.2 adds
-spare cells to it and a metal respin (Release 2.2). Release 2.1 is closed
+Release 2.3 is the layout that the top takes for tape-out, with a metal
+respin on it (Release 2.3). Release 2.1, which the top held before, is closed
 with ``core_clk`` at 900 MHz and signed off at two speed grades, 800 MHz and
 900 MHz, which differ only in the frequency of ``core_clk``. It keeps release
 2.0's netlist, placement and scan chains, and builds the clock trees, the
@@ -27,10 +27,35 @@ only at the strap ends, fails as in every earlier release (see Power feed), and
 the routability checks of the layout fail as the README lists; neither changes
 what the top receives.
 
+Release 2.3
+-----------
+
+Release 2.3 mends the reset control, so that ``hub_credit_init`` is high from
+the third ``hub_clk`` edge after ``core_rst_n`` falls (the fourth when the
+first sample resolves to the old level), also when an initialization is just
+ending (Heulandite-PCR interface, Where requests
+meet). The mend needs a new register, so the base is laid out again: a new
+netlist, placement, clock trees and routes, with spare cells on free sites as
+in release 2.2, and ECO 2 is made again on it in metal only. Both replace
+release 2.2's layouts. The outline, ports, pin order, pin shapes, M7 straps,
+feed rows and LEF abstract stay release 1.2's (``make check-pin-shapes`` and
+``make check-handoff-abstract-release`` on the final layout of run
+release-2.3). The top takes the GDS, netlist, SPEF, timing model and SDC
+views anew, the base's for tape-out and ECO 2's for the respin, and balances
+its clocks to the new arrivals (Clocks).
+
+On this placement the input buffers of the ingress data lie up to 95 um from
+their pins, and the timing model misses flat timing by more than 8 ps on 15
+``s_axis_tdata`` inputs, by up to 22.9 ps at SS (Accuracy of the model). A
+top that times the ingress by the model should take 23 ps off the setup and
+the hold slack of ``s_axis_tdata`` at SS, or time the block flat with its
+SPEF there. The base holds 98 spare groups, 1,710 cells and 165.2 um2, and 63
+registers of the ingress FIFO have no whole group within the spare reach.
+
 Release 2.2
 -----------
 
-Release 2.2 comes as two layouts. The base is release 2.1's layout with
+Release 2.2 came as two layouts. The base is release 2.1's layout with
 spare cells added in free sites, and it is the layout that the top takes for
 tape-out. ECO 2 is a metal respin of that base, which passes the hub's new
 one-beat no-op packet over. A part built from the base masks can later be
@@ -204,7 +229,7 @@ the cells is new, because the layout is new.
 
 Differences of the LEF abstract from release 1.2's:
 
-* none: the abstract written from the final layout of run release-2.1
+* none: the abstract written from the final layout of run release-2.3
   equals release 1.2's in its size, every pin shape and every obstruction
   (``make check-handoff-abstract-release``)
 
@@ -212,8 +237,8 @@ The grid change of release 2.0 lies inside the block, under the abstract's
 obstructions on M1 to M6 (see Power feed). The budgets of the SDC views
 count from the register nearest the mean clock arrival, and that register
 is another one on each new layout. The top must therefore take the model and
-the SDC views of release 2.1 together and read none of release 1.2's or
-release 2.0's with them.
+the SDC views of release 2.3 together and read none of an earlier release's
+with them.
 
 Changes for the top since release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,10 +358,10 @@ so it holds the functional arcs, the arcs of every ``scan_in`` and
 clocks.
 
 Our sign-off holds ``scan_en`` constant in each mode, so its timing is the
-top's to close. With ``scan_en`` free, the flat block of release 2.1 gives
-its paths -88.0 ps of hold at FF against the 0 ps minimum input delay of the
-constraints, and -124.2 ps at SS. Its setup in ``func`` misses by far
-(-1,565 ps at SS). The top must therefore change ``scan_en`` only with the
+top's to close. With ``scan_en`` free, the flat block of release 2.3 gives
+its paths -62.1 ps of hold at FF against the 0 ps minimum input delay of the
+constraints, and -80.5 ps at SS. Its setup in ``func`` misses by far
+(-1,708.7 ps at SS at 800 MHz, -1,897.3 ps at 900 MHz). The top must therefore change ``scan_en`` only with the
 clocks stopped, or hold it at least 125 ps past the block's mean register
 clock arrival (the budgets' reference), and time it under its own test
 constraints.
@@ -382,19 +407,26 @@ wrapper does not have, so the model's slack is first moved by the clock
 arrival of the register nearest that mean (late for setup, early for hold),
 taken for the clock that launches an input and the clock that captures an
 output. The flat session also checks that every SE pin that ``scan_en``
-reaches, on scan flops and clock gates, is timed for setup and hold (11,492
-pins, 169 of them on clock gates). On the final layout of run release-2.1,
-1,148 checks on 573 ports in each mode and grade at each corner:
+reaches, on scan flops and clock gates, is timed for setup and hold (11,494
+pins on release 2.3, 169 of them on clock gates). On the final
+layout of run release-2.3, 1,148 checks on 573 ports in each mode and grade
+at each corner:
 
-=======  =============================================  ===============
-Corner   Largest difference, any mode and grade         Mean difference
-=======  =============================================  ===============
-SS       +1.1 ps (``scan_out[0]`` setup, ``hub_clk``)   0.3 ps
-TT       +1.2 ps (``scan_out[7]`` setup, ``core_clk``)  0.2 ps
-FF       +1.0 ps (``s_axis_tdata[142]`` setup)          0.2 ps
-=======  =============================================  ===============
+=======  ====================================================  ===============
+Corner   Largest difference, any mode and grade                Mean difference
+=======  ====================================================  ===============
+SS       +22.9 ps (``s_axis_tdata[78]`` setup, ``hub_clk``)    0.8 ps
+TT       +15.3 ps (``s_axis_tdata[78]`` setup, ``hub_clk``)    0.8 ps
+FF       +11.1 ps (``s_axis_tdata[78]`` setup, ``hub_clk``)    0.6 ps
+=======  ====================================================  ===============
 
-The three modes and grades give the same figures at each corner.
+The three modes and grades give the same figures at each corner. Only
+``s_axis_tdata`` inputs exceed 8 ps: 15 of them at SS, with the model's
+setup slack lower and its hold slack higher than the flat block's. Their
+input buffers lie 50 to 95 um from their pins, and the model does not
+follow a long port wire's delay as the flat block does. Every other port
+lies within 8 ps. On the final layout of run release-2.1, whose ingress
+buffers lay within 31 um of their pins, every port lay within 1.2 ps.
 
 On the layout of run release-1.2, with the 800 MHz grade alone, the largest
 differences were 3.1, 2.2 and 2.1 ps at SS, TT and FF, all on
@@ -405,8 +437,8 @@ The reset inputs are not compared. They are bounded by ``set_max_delay
 bound that no Liberty arc can hold, so the model gives them an ordinary setup
 arc against the clock period, and their hold is cut on both sides. The top
 must not read those two arcs as the bound. Flat, the bound is met with
-482.6 ps to spare on ``core_rst_n`` and 737.1 ps on ``hub_rst_n`` at SS on
-release 2.1, and the synchronizers take a reset edge at any time.
+368.3 ps to spare on ``core_rst_n`` and 585.3 ps on ``hub_rst_n`` at SS on
+release 2.3, and the synchronizers take a reset edge at any time.
 
 SDC views
 ~~~~~~~~~
@@ -542,44 +574,44 @@ their own.
      - Macros
    * - SS
      - ``core_clk``
-     - 356.7 / 411.4 / 480.6
-     - 380.0 to 442.7
-     - 306.6 to 372.9
+     - 415.0 / 468.2 / 525.5
+     - 434.4 to 502.0
+     - 333.6 to 394.2
    * - SS
      - ``hub_clk``
-     - 150.4 / 169.9 / 187.4
-     - 155.8 to 184.4
-     - 83.0 to 99.1
+     - 203.5 / 229.7 / 256.1
+     - 211.3 to 248.0
+     - 76.7 to 93.7
    * - TT
      - ``core_clk``
-     - 264.5 / 306.6 / 359.0
-     - 284.0 to 329.3
-     - 228.7 to 277.2
+     - 304.5 / 344.8 / 391.6
+     - 321.1 to 368.4
+     - 245.8 to 292.1
    * - TT
      - ``hub_clk``
-     - 110.9 / 124.3 / 136.4
-     - 115.2 to 133.4
-     - 59.5 to 71.8
+     - 154.4 / 172.9 / 194.1
+     - 161.6 to 184.3
+     - 55.6 to 68.8
    * - FF
      - ``core_clk``
-     - 212.3 / 247.5 / 289.9
-     - 230.4 to 264.5
-     - 182.4 to 221.9
+     - 241.1 / 274.3 / 314.6
+     - 256.4 to 292.2
+     - 194.0 to 233.7
    * - FF
      - ``hub_clk``
-     - 88.2 / 98.5 / 108.0
-     - 90.9 to 106.1
-     - 46.6 to 56.7
+     - 125.5 / 140.3 / 159.1
+     - 131.2 to 149.4
+     - 43.9 to 55.0
 
 The figures come from the flat session of ``make check-handoff-timing`` at
-each corner on the final layout of run release-2.1. The flow's clock report
+each corner on the final layout of run release-2.3. The flow's clock report
 gives the same register means at SS and FF, but it takes each pin at the
 midpoint between early and late, so its spread is narrower.
 
 The registers are the flops on each clock. Two inputs also end at an element
 clocked earlier than any register, which we take to be a clock-gate enable.
-At SS the worst setup path of ``s_axis_tvalid`` sees its clock at 71.1 ps
-and that of ``m_axis_tready`` at 263.7 ps on release 2.1. The model holds
+At SS the worst setup path of ``s_axis_tvalid`` sees its clock at 97.6 ps
+and that of ``m_axis_tready`` at 308.2 ps on release 2.3. The model holds
 all of this in its arcs, so a top that times the block by its model needs
 these figures only to balance its own clock. For example, a hub register that gets its clock as long after
 the block's ``hub_clk`` port as the SS mean in the table is aligned with the
@@ -594,7 +626,10 @@ The block synchronizes both reset inputs itself, so they may be asserted
 and released at any time and in any order. Each reset input must stay low
 for at least 16 rising edges of ``core_clk`` and 16 of ``hub_clk``, with both
 clocks running. At speed that is 20 ns at 800 MHz and 17.8 ns at 900 MHz,
-so a reset of 20 ns serves both grades. In ``shift`` it is 160 ns. Either
+so a reset of 20 ns serves both grades. In ``shift`` it is 160 ns. Drive
+each reset from a register, free of glitches, because every low pulse must
+meet that minimum. A shorter pulse on ``core_rst_n`` can reach the hub-side
+synchronizer alone and leave the hub's credit count at zero. Either
 reset raises
 ``hub_credit_init`` within 12 hub cycles of its input falling, and
 ``hub_credit_init`` falls no later than 128 core cycles after the later of
@@ -683,8 +718,8 @@ It copies the technology LEF, the KLayout technology and layer files, the RC
 settings and the track definitions, and drops only whole layers, the vias
 and via rules that touch them and the lines that name them.
 ``make check-gds-layers`` finds no shape above M7 in the routed GDS. On the
-final layout of release 2.1 it reads 1,123,048 shapes on 40 layers, none above M7
-(run release-2.1).
+final layout of release 2.3 it reads 1,132,432 shapes on 40 layers, none above M7
+(run release-2.3).
 
 Power feed
 ----------
@@ -718,12 +753,12 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
    * - Along the full length of every strap (sign-off)
      - 8.41 mV (1.20%)
      - 10.4 mV (1.49%)
-     - release-2.1
+     - release-2.3
    * - At the strap ends and rows at 58 and 116 um from the south edge
        (``make ir-feed-pitch``), final layout
-     - 16.4 mV
-     - 18.3 mV
-     - release-2.1
+     - 16.8 mV
+     - 18.1 mV
+     - release-2.3
    * - The same, at global route
      - 19.5 mV
      - 18.1 mV
@@ -731,8 +766,8 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
    * - Only at the north and south strap ends (``make check-ir-edge``),
        final layout
      - 58.7 mV
-     - 63.8 mV
-     - release-2.1
+     - 62.0 mV
+     - release-2.3
    * - The same, at global route
      - 53.5 mV
      - 61.4 mV
@@ -741,7 +776,7 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
 The global-route figures are our own analysis at TT with the timer's default
 activity and wires estimated from placement. Sign-off at 800 MHz judges the
 same layout at 800 MHz power and gives 7.51 mV (1.07%) on
-``VDD`` and 9.33 mV (1.33%) on ``VSS``.
+``VDD`` and 9.32 mV (1.33%) on ``VSS``.
 
 Sign-off feeds every strap along its whole length, and then the block meets
 its limit. A chip whose stack ends at M7 can only join the straps where they
@@ -752,10 +787,10 @@ as failing, as in release 1.2.
 
 The feed rows at 58 and 116 um from the south edge, with the strap ends,
 remain the drop-in feed. A top built to release 1.2's notes already feeds
-the block there and needs no change for release 2.1. At global route every
+the block there and needs no change for release 2.3. At global route every
 feed spacing up to 68 um on ``VDD`` and 65 um on ``VSS`` keeps the block
 within 21 mV at 900 MHz power (run grid-g1). On the final layout the largest
-such spacing is 69 um on ``VDD`` and 65 um on ``VSS`` (run release-2.1). A top that feeds the straps
+such spacing is 68 um on ``VDD`` and 65 um on ``VSS`` (run release-2.3). A top that feeds the straps
 farther apart must budget the larger drop. The block's 3% is counted from
 its feed points, and the chip's own drop up to them adds to it.
 
@@ -766,6 +801,6 @@ The kit's SRAM and register file views are typical only, and the same view
 stands at SS, TT and FF, with twice the cells' derate. Every figure that
 rests on them is an estimate: the slack of paths into and out of the
 macros, in the flat timing and in the timing model, the block's power on the
-workload at TT (254.8 mW at 800 MHz and
-284.8 mW at 900 MHz, run release-2.1) and every drop above. The macros
+workload at TT (254.6 mW at 800 MHz and
+284.7 mW at 900 MHz, run release-2.3) and every drop above. The macros
 have no layout in the kit, so the GDS holds them as empty cells.

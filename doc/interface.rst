@@ -640,9 +640,10 @@ Where requests meet
        the reopened ``w`` leaves with its own pages.
    * - A reset while ``hub_credit_init`` is still high
      - The initialization starts again. From the third ``hub_clk`` edge
-       after the reset input falls, ``hub_credit_init`` is high. At the
-       first two it can still fall, because the reset has not yet passed
-       its synchronizer.
+       after the reset input falls, ``hub_credit_init`` is high, or from the
+       fourth when the first edge samples the fall as metastable and it
+       resolves to the old level. Before that it can still fall, because
+       the reset has not yet passed its synchronizer.
 
 The rows below hold for the ECO 2 layout. In the base layout each kind-3
 packet in them is dropped at its header with the rule error instead, and

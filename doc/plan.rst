@@ -1182,8 +1182,8 @@ on the crossbar and the hub-side paths. RVT may be used for leakage.
 
 Every flop is scanned. The flops of the netlist are swapped for scan flops
 after the pins are placed, and the chains are stitched after a first global
-placement. There are eight chains. Chain 0 holds the 390 ``hub_clk``
-flops, and chains 1 to 7 hold the 10,933 ``core_clk`` flops, 1,561 or 1,562
+placement. There are eight chains. Chain 0 holds the 392 ``hub_clk``
+flops (390 before release 2.3's reset synchronizer), and chains 1 to 7 hold the 10,933 ``core_clk`` flops, 1,561 or 1,562
 each (1,543 each in release 1.1, before the table banks), so no chain
 crosses between the clocks.
 
@@ -2458,6 +2458,33 @@ passing at both grades, and the masks that differ between the base's and
 the ECO's GDS listed per layer for the top, none below M1. The edge-fed drop
 and the routability items of release 2.1 stay listed as they are, and this
 release does not work on them.
+
+Release 2.3: the core reset held at the hub
+-------------------------------------------
+
+Release 2.2's RTL let ``hub_credit_init`` fall for up to five hub cycles
+when ``core_rst_n`` fell just before an initialization ended, because a core
+reset reached the hub only through the core domain. The mend (Resets) adds
+a two-flop ``hub_clk`` synchronizer of ``core_rst_n`` and one term of the
+``hub_credit_init`` register. The synchronizer's two flops are new registers
+in the base, and a register made from a spare would stay out of the scan
+chains. So
+release 2.3 lays the base out again from the synthesis of the mended RTL,
+with release 2.2's scripts and settings, spare stage included, and makes
+ECO 2 again on it in metal only, with the same patches. The top takes the
+new base's GDS for tape-out in place of release 2.2's, and ECO 2 stays its
+metal respin.
+
+The new base keeps the outline, pins, pin shapes, pin order, M7 straps and
+feed rows, which the floorplan scripts place from the same data, but not
+release 2.2's cells or wires. Its own frozen table holds its spares to free
+sites of its routed block, and ECO 2's holds the ECO to the new base.
+
+Release 2.3 keeps every target of release 2.2 for both layouts. The
+edge-fed drop and the routability items stay listed, measured again on the
+new placement. The new placement packs the ingress FIFO's registers so
+tightly that the routed block has no free site within the spare reach of
+some of them, and that miss is listed too.
 
 Earlier releases
 ----------------
