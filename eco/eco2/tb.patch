@@ -139,7 +139,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  -----------
  
  Resets shorter than the specification's minimum are not run, since the specification leaves
- their outcome open, and mutant 8 shows only under them. The deadlock-flag bench does not run on
+ their outcome open, and mutant 9 shows only under them. The deadlock-flag bench does not run on
  netlists.
 +
 +The core cycle in which a page waiting at the parser takes the slot that a release frees cannot
