@@ -92,19 +92,20 @@ are listed below per layer, and none lies below M1.
    * - Layer
      - Area of the XOR of base and ECO 2, and its polygons
    * - M2 (20/0)
-     - 0.0163 um2, 5
+     - 0.0999 um2, 12
    * - V1 (21/0)
      - 0.0006 um2, 2
    * - V2 (25/0)
-     - 0.0019 um2, 6
+     - 0.0062 um2, 19
    * - M3 (30/0)
-     - 0.1256 um2, 7
+     - 0.1288 um2, 16
    * - V3 (35/0)
-     - 0.0022 um2, 5
+     - 0.0056 um2, 13
    * - M4 (40/0)
-     - 0.1186 um2, 2
+     - 0.1217 um2, 7
 
-The list comes from ``make check-eco2-masks``, which compares the two GDS
+The list is release 2.3's, ECO 2 against the new base (run release-2.3).
+It comes from ``make check-eco2-masks``, which compares the two GDS
 layer by layer on the flattened top and fails if any layer outside the metal
 and via stack from M1 up differs. M1 and every layer below it are equal, so
 the respin needs these six metal and via masks.

@@ -76,6 +76,12 @@ rel-b900r    sign-off       +38.6           0            +10.38       n/a       
 rel-b800r    sign-off       +173.5          0            +10.38       n/a          0            9,411.8      release_2_2.rst
 rel-e900r    sign-off       +38.6           0            +10.38       n/a          0            9,411.8      release_2_2.rst
 rel-e800r    sign-off       +173.5          0            +10.38       n/a          0            9,411.8      release_2_2.rst
+r23-layout   ECO round      +49.1 / +162.6  0            +13.2        679 / 619    0            9,174.0      release_2_3.rst
+release-2.3  make signoff   +56.4 / +170.5  0            +13.32       4,280 edges  0            9,351.8      release_2_3.rst
+rel23-b900r  sign-off       +56.4           0            +13.32       n/a          0            9,351.8      release_2_3.rst
+rel23-b800r  sign-off       +170.5          0            +13.32       n/a          0            9,351.8      release_2_3.rst
+rel23-e900r  sign-off       +56.4           0            +13.32       n/a          0            9,351.8      release_2_3.rst
+rel23-e800r  sign-off       +170.5          0            +13.32       n/a          0            9,351.8      release_2_3.rst
 ============ ============== =============== ============ ============ ============ ============ ============ ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
@@ -119,3 +125,10 @@ router's violations at the end of the held route. spares-f is the base's final l
 ECO 2 on it. Their slack and hold are the flow's own reading at 900 MHz on its own extraction,
 since sign-off has not run on either, and their cell area is the flow's count without the tie
 cells.
+
+The release 2.3 rows: r23-layout is the new layout of the mended RTL through the ECO round, in
+the flow's own reading at 900 MHz, with the edges over capacity of the global routes after the
+tree and before detailed routing, and the flow's cell area without the spares. release-2.3 is
+``make signoff`` on that layout with the spares, whose overflow column gives the placement-stage
+global route (``make check-groute-place``), and the rel23 rows are the ``--release`` runs of the
+base and of ECO 2.
