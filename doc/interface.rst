@@ -397,8 +397,9 @@ Each bit of ``irq_error`` is sticky. ``irq_error`` shows the flag after at
 most 80 rising edges of ``core_clk`` (100 ns at 800 MHz, 88.9 ns at 900 MHz)
 that follow the ``hub_clk`` edge at which the beat that shows the error is
 accepted, provided that fewer than seven slots hold a page, complete or still
-arriving, when the header of that packet is accepted on the ingress. With more held, a page ahead of it can wait at the parser for a
-slot, and the flag follows soon after the parser takes the beat. The beat that
+arriving, when the header of that packet is accepted on the ingress. With
+more held, a page ahead of it can wait at the parser for a slot, and the flag
+follows soon after the parser takes the beat. The beat that
 shows an error is the header for every error found at the header, the beat
 with ``s_axis_tlast`` for a short page and data beat 511 for a long page.
 
