@@ -163,7 +163,11 @@ Masks (``check-eco2-masks``)                      M2, V1, V2, M3, V3, M4 differ;
                                                   M1
 ECO's GDS layers, SLVT, scan shift, four-state    PASS: 1,132,464 shapes none above M7; 1.4%;
 reset, deadlock-flag bench                        8 chains; PASS; PASS
-ECO's hand-off views                              not finished when this record was written
+ECO's hand-off views                              written; LEF and pin order PASS; model
+                                                  FAIL as the base's (same 15 ports, up to
+                                                  22.9 ps at SS); SDC views and the abstract
+                                                  against the base's not finished when this
+                                                  record was written
 Each check's bad input                            fails as it must
 ================================================  ===========================================
 
