@@ -165,9 +165,9 @@ ECO's GDS layers, SLVT, scan shift, four-state    PASS: 1,132,464 shapes none ab
 reset, deadlock-flag bench                        8 chains; PASS; PASS
 ECO's hand-off views                              written; LEF and pin order PASS; model
                                                   FAIL as the base's (same 15 ports, up to
-                                                  22.9 ps at SS); SDC views and the abstract
-                                                  against the base's not finished when this
-                                                  record was written
+                                                  22.9 ps at SS); SDC views within 0.1 ps at
+                                                  SS, TT and FF; abstract and pin order equal
+                                                  to the base's; bad inputs fail
 Each check's bad input                            fails as it must
 ================================================  ===========================================
 
@@ -178,7 +178,8 @@ and the hand-off model are listed now. The ECO's own checks stopped before they 
 notes had been edited during the run (the surviving mutant renumbered), and one hunk of ECO 2's
 bench patch no longer applied, so the patched copy of the sources could not be made. With the
 patch's context mended (commit d204d82), ``make eco2-checks`` ran alone on the same build, and
-its results are in the table. The mend touches only the patched bench notes, so the ECO's
+its results are in the table. It ended failing on ``check-handoff-timing`` alone, the ECO's
+model missing on the base's 15 ports. The mend touches only the patched bench notes, so the ECO's
 sign-off runs, whose bench and RTL were made before it, are unaffected.
 
 Spare reach. The new placement packs the ingress FIFO's skid, data and input registers beside

@@ -112,7 +112,7 @@ given, the 900 MHz figure comes first. The routed picture is the base's final DE
 | Spare cells | every flop within the spare reach of a whole group; every spare flop a sink of its tree within the slew limit | 98 groups (77 with a flop), 1,710 cells, 165.2 um2; 63 flops of the ingress FIFO beyond 15 um of a group, the worst 18.06 um: **open** (`make check-spares`); 77 spare flops on leaves, within 2.97 um of a sink | two spares used, 10.1 and 2.3 um from their gates |
 | Equivalence | netlist equal to RTL | proved (sign-off's equiv and rtl) | proved (sign-off's equiv and rtl), and equal to the patched synthesized netlist at all 28,376 compare points (`make eco2-equivalence`) |
 | Masks that differ from the base | none below M1 | | M2, V1, V2, M3, V3 and M4 (`make check-eco2-masks`) |
-| Hand-off model and SDC views | model within 8 ps of flat timing at every port; SDC views equal to the own constraints | model within 8 ps at every port but 15 `s_axis_tdata` inputs, which miss by up to 22.9 ps at SS, 15.3 at TT and 11.1 at FF: **open** (`make check-handoff-timing`); SDC views within 0.1 ps at SS, TT and FF (`make check-handoff-sdc`); LEF abstract and pins equal to release 1.2's; abstract in a top-level session passes | the ECO's model misses as the base's does, on the same 15 `s_axis_tdata` inputs by up to 22.9 ps at SS: **open**; LEF abstract and pin order checked against the DEF; the ECO's SDC views and its abstract and pin order against the base's had not finished when this table was written |
+| Hand-off model and SDC views | model within 8 ps of flat timing at every port; SDC views equal to the own constraints | model within 8 ps at every port but 15 `s_axis_tdata` inputs, which miss by up to 22.9 ps at SS, 15.3 at TT and 11.1 at FF: **open** (`make check-handoff-timing`); SDC views within 0.1 ps at SS, TT and FF (`make check-handoff-sdc`); LEF abstract and pins equal to release 1.2's; abstract in a top-level session passes | the ECO's model misses as the base's does, on the same 15 `s_axis_tdata` inputs by up to 22.9 ps at SS: **open**; SDC views within 0.1 ps at SS, TT and FF; LEF abstract and pin order equal to the base's (`make check-eco2-views`) |
 | SLVT share | at most 32% of cells | 1.4% | 1.4% |
 | Signal layers | M2 to M7 | no shape above M7 (`make check-gds-layers`) | no shape above M7 |
 | Grid tracks | M6 at most 20%, M7 at most 25% | 14.4% of M6, 22.0% of M7 (`make check-grid-tracks`) | the base's (M5 to M7 held) |
