@@ -278,27 +278,14 @@ proc stitch_scan_chains {core_chains report_file} {
     close $report
 }
 
-proc port_center {name} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
-        error "port $name has no pin"
-    }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    list [$box xCenter] [$box yCenter]
-}
-
 # Scan port buffers at their pins
-# The hand-off timing model is written without the cell that drives a
-# port and prices a long port wire differently from flat timing, so the
-# ECO round moves every scan port's buffer to the free site nearest its pin
-# and fixes it there. scan_en is a constant under the functional constraints
-# and gets no buffer from buffer_ports, so it gets one here. A resized
-# buffer grows eastward, so each one keeps the room of a BUFx12f free.
+# The ECO round moves every scan port's buffer to the free site nearest its
+# pin. scan_en is a constant under the functional constraints and gets no
+# buffer from buffer_ports, so it gets one here.
 proc place_scan_port_buffers {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set window [expr {6 * $dbu}]
-    set room [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] getWidth]
 
     # buffers of the scan ports
     set buffers {}
@@ -341,51 +328,5 @@ proc place_scan_port_buffers {} {
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 
-    # ports west to east, each buffer on the nearest free site
-    set order {}
-    dict for {name buffer} $buffers {
-        lappend order [list {*}[port_center $name] $name]
-    }
-    foreach entry [lsort -integer -index 0 $order] {
-        lassign $entry pin_x pin_y name
-        set buffer [dict get $buffers $name]
-        set width [[$buffer getMaster] getWidth]
-        set height [[$buffer getMaster] getHeight]
-        set reserve [expr {max($width, $room)}]
-        set best ""
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            if {[$box yMax] < $pin_y - $window || [$box xMax] < $pin_x - $window || [$box xMin] > $pin_x + $window} continue
-            set site [[$row getSite] getWidth]
-            set y [$box yMin]
-            set row_gap [expr {abs($y + $height / 2 - $pin_y)}]
-            set first_site [expr {max(0, ($pin_x - $window - [$box xMin]) / $site)}]
-            set last_x [expr {min([$box xMax] - $reserve, $pin_x + $window)}]
-            for {set x [expr {[$box xMin] + $first_site * $site}]} {$x <= $last_x} {incr x $site} {
-                set gap [expr {abs($x + $width / 2 - $pin_x) + $row_gap}]
-                if {$best ne "" && $gap >= [lindex $best 0]} continue
-                set free 1
-                foreach other $blocked {
-                    lassign $other x0 y0 x1 y1
-                    if {$x < $x1 && $x + $reserve > $x0 && $y < $y1 && $y + $height > $y0} {
-                        set free 0
-                        break
-                    }
-                }
-                if {$free} {
-                    set best [list $gap $x $y [$row getOrient]]
-                }
-            }
-        }
-        if {$best eq ""} {
-            error "no free site within [expr {$window / $dbu}] um of $name"
-        }
-        lassign $best gap x y orient
-        $buffer setOrient $orient
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus FIRM
-        lappend blocked [list $x $y [expr {$x + $reserve}] [expr {$y + $height}]]
-        puts [format "scan: %s buffer %s fixed %.2f um from its pin" $name [$buffer getName] [expr {$gap / double($dbu)}]]
-    }
-    return [dict values $buffers]
+    return [fix_buffers_at_pins $buffers $blocked]
 }

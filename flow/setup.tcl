@@ -171,3 +171,87 @@ proc report_stage {name} {
     close $ends
     puts [exec cat $folder/$name.summary.txt]
 }
+
+proc port_center {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        error "port $name has no pin"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+# Port buffers at their pins
+# The hand-off timing model is written without the cell that drives a port
+# and does not price a long wire between a pin and its buffer as flat timing
+# does, so a port buffer goes to the free site nearest its pin and is fixed
+# there. Ports are taken west to east. A site is free where none of the
+# obstacle boxes and no buffer placed before lies within the room of a
+# BUFx12f, because a resized buffer grows eastward. buffers is a dict of
+# port name and instance; the instances are returned.
+proc fix_buffers_at_pins {buffers obstacles} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set window [expr {6 * $dbu}]
+    set room [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] getWidth]
+
+    set order {}
+    dict for {name buffer} $buffers {
+        lappend order [list {*}[port_center $name] $name]
+    }
+    foreach entry [lsort -integer -index 0 $order] {
+        lassign $entry pin_x pin_y name
+        set buffer [dict get $buffers $name]
+        set width [[$buffer getMaster] getWidth]
+        set height [[$buffer getMaster] getHeight]
+        set reserve [expr {max($width, $room)}]
+
+        # sites within the window, nearest first
+        set sites {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMax] < $pin_y - $window || [$box yMin] > $pin_y + $window} continue
+            if {[$box xMax] < $pin_x - $window || [$box xMin] > $pin_x + $window} continue
+            set site [[$row getSite] getWidth]
+            set y [$box yMin]
+            set row_gap [expr {abs($y + $height / 2 - $pin_y)}]
+            set first_site [expr {max(0, ($pin_x - $window - [$box xMin]) / $site)}]
+            set last_x [expr {min([$box xMax] - $reserve, $pin_x + $window)}]
+            for {set x [expr {[$box xMin] + $first_site * $site}]} {$x <= $last_x} {incr x $site} {
+                lappend sites [list [expr {abs($x + $width / 2 - $pin_x) + $row_gap}] $x $y [$row getOrient]]
+            }
+        }
+
+        # A buffer already at a site keeps it without the room to grow,
+        # which the cells around it may have taken since.
+        lassign [$buffer getLocation] now_x now_y
+        set best ""
+        foreach candidate [lsort -integer -index 0 $sites] {
+            lassign $candidate gap x y orient
+            set span [expr {$x == $now_x && $y == $now_y && [$buffer isPlaced] ? $width : $reserve}]
+            set free 1
+            foreach other $obstacles {
+                lassign $other x0 y0 x1 y1
+                if {$x < $x1 && $x + $span > $x0 && $y < $y1 && $y + $height > $y0} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set best [list {*}$candidate $span]
+                break
+            }
+        }
+        if {$best eq ""} {
+            error "no free site within [expr {$window / $dbu}] um of $name"
+        }
+        lassign $best gap x y orient span
+        $buffer setPlacementStatus PLACED
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        lappend obstacles [list $x $y [expr {$x + $span}] [expr {$y + $height}]]
+        puts [format "%s buffer %s fixed %.2f um from its pin" $name [$buffer getName] [expr {$gap / double($dbu)}]]
+    }
+    return [dict values $buffers]
+}

@@ -20,6 +20,7 @@ set macro [lindex [lmap inst [$block getInsts] {
 set cell [lindex [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R" ? $inst : [continue]}}] 0]
 set box [$macro getBBox]
+$cell setPlacementStatus PLACED
 $cell setLocation [$box xMax] [$box yMin]
 
 # pin side and pin order: one port on the south edge, two ingress bits swapped
