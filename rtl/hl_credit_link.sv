@@ -105,8 +105,10 @@ module hl_credit_link (
   end
 
   // A pulse already registered when hub_credit_init rises is dropped. Its
-  // credit is recounted anyway, because init rises only for a flush or for
-  // core_ready low, and the control side recounts every credit after either.
+  // credit is recounted anyway. Init rises for a flush, for core_ready low
+  // or for the hub's own sample of core_rst_n, which a core flush follows
+  // when the reset has its specified length, and the control side recounts
+  // every credit after each of them.
   assign hub_credit_return = return_pulse & ~hub_credit_init;
 
   // Checks
