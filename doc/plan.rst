@@ -19,6 +19,8 @@ table written in flight, which release 1.2 added to release 1.1's layout as
 an ECO. Release 2.0 and the 900 MHz grade derives what the faster grade
 changes, and release 2.1 closes that layout again at its causes. Release 2.2
 adds spare cells to it and makes ECO 2, the no-op packet, in metal only.
+Release 2.3 holds the core reset at the hub side, and release 2.4 lays the
+base out again with its port buffers at their pins.
 
 Data flow
 ---------
@@ -1008,12 +1010,17 @@ Central channel and ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four FIFO macros sit in two rows of two in the west half of the central
-channel, the two columns facing each other across a 4.32 um pin channel.
-The ingress input register sits in an 8.1 um band above them, under the
-ingress ports. The two tracker macros sit below the FIFO near mid height,
-with their pins to the east toward the parser. The egress ports are over the
-east half. The parser, scoreboard, crossbar, engine and egress are left to
-the placer in the rest of the channel.
+channel, the two columns facing each other across a 4.32 um pin channel. The
+ingress input register sits in an 8.1 um band above them, under the ingress
+ports. Before the timing-driven placement, the buffer of every input port
+but the clocks, and of every scan output, is fixed on the free site nearest
+its pin, because the timing model does not follow a wire between a pin and
+its first cell as flat timing does. The input register is then drawn up into
+the band, between those buffers and the FIFO's write pins. The two tracker
+macros sit below the FIFO near mid height, with their pins to the east
+toward the parser. The egress ports are over the east half. The parser,
+scoreboard, crossbar, engine and egress are left to the placer in the rest
+of the channel.
 
 The west half of the central channel's north edge carries 268 ports
 (ingress, credits, ``hub_clk``, ``hub_rst_n`` and five scan ports) and the
@@ -1183,7 +1190,7 @@ on the crossbar and the hub-side paths. RVT may be used for leakage.
 Every flop is scanned. The flops of the netlist are swapped for scan flops
 after the pins are placed, and the chains are stitched after a first global
 placement. There are eight chains. Chain 0 holds the 392 ``hub_clk``
-flops (390 before release 2.3's reset synchronizer), and chains 1 to 7 hold the 10,933 ``core_clk`` flops, 1,561 or 1,562
+flops, and chains 1 to 7 hold the 10,933 ``core_clk`` flops, 1,561 or 1,562
 each (1,543 each in release 1.1, before the table banks), so no chain
 crosses between the clocks.
 
@@ -1822,12 +1829,12 @@ Scan ports
 The timing model of a port is written without the cell that drives it, so
 it prices a long wire between a port and its first cell differently from
 flat timing: on release 2.0 the buffer of ``scan_in[7]`` sat 115 um from its
-pin and the model missed by 11.9 ps. The ECO round now moves the first cell
-of every scan port, and a new buffer on ``scan_en``, to the free site nearest
-its pin on the routed block and routes their nets again, so that no other
-cell moves. The ports at the ends of the central channel stand over the
-macro keep-out and the rows beside them are full, so their buffers land up
-to 4.9 um out, and ``make check-scan-buffers`` allows 5 um. The chains keep
+pin and the model missed by 11.9 ps. The placement fixes the first cell of
+every scan input and output at its pin with the other input buffers
+(Central channel and ports), and the ECO round gives ``scan_en`` a buffer at
+its pin and moves any scan port buffer that a nearer free site has opened
+for, on the routed block, routing their nets again so that no other cell
+moves. ``make check-scan-buffers`` allows 5 um. The chains keep
 release 2.0's dealing and order. Taking each chain's ends near its ports at
 placement gave 1 to 40 um between them, against up to 301 um, and 5 more hops
 between branches, but it rerolled the placement, and that placement did not
@@ -2462,29 +2469,30 @@ release does not work on them.
 Release 2.3: the core reset held at the hub
 -------------------------------------------
 
-Release 2.2's RTL let ``hub_credit_init`` fall for up to five hub cycles
-when ``core_rst_n`` fell just before an initialization ended, because a core
-reset reached the hub only through the core domain. The mend (Resets) adds
-a two-flop ``hub_clk`` synchronizer of ``core_rst_n`` and one term of the
-``hub_credit_init`` register. The synchronizer's two flops are new registers
-in the base, and a register made from a spare would stay out of the scan
-chains. So
-release 2.3 lays the base out again from the synthesis of the mended RTL,
-with release 2.2's scripts and settings, spare stage included, and makes
-ECO 2 again on it in metal only, with the same patches. The top takes the
-new base's GDS for tape-out in place of release 2.2's, and ECO 2 stays its
-metal respin.
+``core_rst_n`` reaches the hub side by two paths. Through the core domain it
+flushes the hub side, as in every release. A two-flop ``hub_clk``
+synchronizer of its own also samples it, and that sample is one more term
+of the ``hub_credit_init`` register, so that ``hub_credit_init`` is high from
+the third hub edge after ``core_rst_n`` falls (the fourth when its first
+sample resolves to the old level), even when an initialization ends in the
+same few cycles (Resets). The synchronizer's two flops are scan
+flops on chain 0.
 
-The new base keeps the outline, pins, pin shapes, pin order, M7 straps and
-feed rows, which the floorplan scripts place from the same data, but not
-release 2.2's cells or wires. Its own frozen table holds its spares to free
-sites of its routed block, and ECO 2's holds the ECO to the new base.
+Release 2.4: the base laid out with its port buffers at their pins
+------------------------------------------------------------------
 
-Release 2.3 keeps every target of release 2.2 for both layouts. The
-edge-fed drop and the routability items stay listed, measured again on the
-new placement. The new placement packs the ingress FIFO's registers so
-tightly that the routed block has no free site within the spare reach of
-some of them, and that miss is listed too.
+Release 2.4 is the base layout of release 2.3's RTL, with spare cells on
+free sites of its routed block, and ECO 2 made on it in metal only with the
+same patches. The placement fixes the buffer of every input port but the
+clocks, and of every scan output, on the free site nearest its pin before
+the timing-driven placement (Central channel and ports). The base keeps the outline, pins,
+pin shapes, pin order, M7 straps and feed rows, which the floorplan scripts
+place from the same data. Its own frozen table holds its spares to free
+sites of its routed block, and ECO 2's holds the ECO to the base.
+
+Release 2.4 keeps every target of release 2.2 for both layouts, the spare
+reach and the timing model's 8 ps at every port included, and no listed
+miss may be worse than release 2.2's figure.
 
 Earlier releases
 ----------------
