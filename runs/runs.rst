@@ -82,6 +82,9 @@ rel23-b900r  sign-off       +56.4           0            +13.32       n/a       
 rel23-b800r  sign-off       +170.5          0            +13.32       n/a          0            9,351.8      release_2_3.rst
 rel23-e900r  sign-off       +56.4           0            +13.32       n/a          0            9,351.8      release_2_3.rst
 rel23-e800r  sign-off       +170.5          0            +13.32       n/a          0            9,351.8      release_2_3.rst
+r24-a        spare stage    +59.5 / +193.5  0            +13.0        34 edges     0            9,094.1      release_2_4.rst
+r24-b        spare stage    +46.9 / +196.5  0            +13.1        61 edges     0            9,093.8      release_2_4.rst
+release-2.4  make signoff   +53.5 / +188.4  0            +13.25       61 edges     0            9,261.9      release_2_4.rst
 ============ ============== =============== ============ ============ ============ ============ ============ ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
@@ -132,3 +135,9 @@ tree and before detailed routing, and the flow's cell area without the spares. r
 ``make signoff`` on that layout with the spares, whose overflow column gives the placement-stage
 global route (``make check-groute-place``), and the rel23 rows are the ``--release`` runs of the
 base and of ECO 2.
+
+The release 2.4 rows: r24-a and r24-b are trial layouts with the port buffers fixed at their pins,
+built through the spare stage in folders of their own, with the placement-stage global route in
+the overflow column and, for r24-b, the flow's own reading of the ECO round at 900 MHz and its
+cell area without the spares. release-2.4 is ``make signoff`` on the layout of r24-b, rebuilt in
+the release folder, at 900 and 800 MHz.
