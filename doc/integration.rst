@@ -6,26 +6,42 @@ write-cache hub and eight of the sixteen channel engines. The block is a hard
 macro on ASAP7 with the stack cut to M7, 348.408 x 174.420 um, with every
 signal port on its north edge and its supply pins on the M7 straps.
 
-Release 2.3 is the layout that the top takes for tape-out, with a metal
-respin on it (Release 2.3). Release 2.1, which the top held before, is closed
-with ``core_clk`` at 900 MHz and signed off at two speed grades, 800 MHz and
-900 MHz, which differ only in the frequency of ``core_clk``. It keeps release
-2.0's netlist, placement and scan chains, and builds the clock trees, the
-routes and the final repairs anew. At either grade it takes the place of
-release 1.2 or release 2.0 in the top. The outline, the ports, the pin order,
-the pin shapes and the positions and widths of the M7 straps are those of
-release 1.2, so the top keeps its floorplan, its routes to the ports and its
-M7 grid. What the top must take anew is the timing: the model and the SDC
+Release 2.4 is the layout that the top takes for tape-out, with ECO 2 as a
+metal respin on it (Release 2.4). It is closed with ``core_clk`` at 900 MHz
+and signed off at two speed grades, 800 MHz and 900 MHz, which differ only
+in the frequency of ``core_clk``. At either grade it takes the place of any
+earlier release in the top. The outline, the ports, the pin order, the pin
+shapes and the positions and widths of the M7 straps are those of release
+1.2, so the top keeps its floorplan, its routes to the ports and its M7
+grid. What the top must take anew is the timing: the model and the SDC
 views come from the new layout, and the 900 MHz grade has SDC views of its
-own. The port behaviour is in Heulandite-PCR interface. Release 1.2 behaves
-at its ports as release 2.1 does at 800 MHz, so firmware written for release
-1.2 needs no change at either grade.
+own. The port behaviour is in Heulandite-PCR interface. Firmware written for
+release 1.2 needs no change at either grade, and the base differs from
+release 1.2 at its ports only in the reset timing of ``hub_credit_init``
+(Release 2.3).
 
-Sign-off on the final layout gives SIGNOFF PASS at both grades, also with
-``--release`` (run release-2.1). One of our own checks, the drop of a grid fed
-only at the strap ends, fails as in every earlier release (see Power feed), and
-the routability checks of the layout fail as the README lists; neither changes
+Sign-off on the final layouts gives SIGNOFF PASS at both grades for the base
+and for ECO 2 (run release-2.4). The timing model lies within 8 ps of flat
+timing at every port. Of our own checks, the drop of a grid fed only at the
+strap ends fails as in every earlier release (see Power feed), and the
+routability checks of the layout fail as the README lists; neither changes
 what the top receives.
+
+Release 2.4
+-----------
+
+Release 2.4 lays the base out again from release 2.3's RTL, with the buffer
+of every input port but the clocks, and of every scan output, fixed at its
+pin before the timing-driven placement, and spare cells on free sites of its
+routed block as in release 2.2. ECO 2 is made again on it in metal only.
+Both replace release 2.3's layouts. The outline, ports, pin order, pin
+shapes, M7 straps, feed rows and LEF abstract stay release 1.2's
+(``make check-pin-shapes`` and ``make check-handoff-abstract-release`` on
+the final layout of run release-2.4). The top takes the GDS, netlist, SPEF,
+timing model and SDC views anew, the base's for tape-out and ECO 2's for
+the respin, and balances its clocks to the new arrivals (Clocks). The base
+holds 93 spare groups, 1,563 cells and 155.8 um2, and every register lies
+within 15 um of a whole group (``make check-spares``, run release-2.4).
 
 Release 2.3
 -----------
@@ -33,24 +49,8 @@ Release 2.3
 Release 2.3 mends the reset control, so that ``hub_credit_init`` is high from
 the third ``hub_clk`` edge after ``core_rst_n`` falls (the fourth when the
 first sample resolves to the old level), also when an initialization is just
-ending (Heulandite-PCR interface, Where requests
-meet). The mend needs a new register, so the base is laid out again: a new
-netlist, placement, clock trees and routes, with spare cells on free sites as
-in release 2.2, and ECO 2 is made again on it in metal only. Both replace
-release 2.2's layouts. The outline, ports, pin order, pin shapes, M7 straps,
-feed rows and LEF abstract stay release 1.2's (``make check-pin-shapes`` and
-``make check-handoff-abstract-release`` on the final layout of run
-release-2.3). The top takes the GDS, netlist, SPEF, timing model and SDC
-views anew, the base's for tape-out and ECO 2's for the respin, and balances
-its clocks to the new arrivals (Clocks).
-
-On this placement the input buffers of the ingress data lie up to 95 um from
-their pins, and the timing model misses flat timing by more than 8 ps on 15
-``s_axis_tdata`` inputs, by up to 22.9 ps at SS (Accuracy of the model). A
-top that times the ingress by the model should take 23 ps off the setup and
-the hold slack of ``s_axis_tdata`` at SS, or time the block flat with its
-SPEF there. The base holds 98 spare groups, 1,710 cells and 165.2 um2, and 63
-registers of the ingress FIFO have no whole group within the spare reach.
+ending (Heulandite-PCR interface, Where requests meet). The mend adds two
+registers, and its layout is replaced by release 2.4's.
 
 Release 2.2
 -----------
@@ -92,19 +92,19 @@ are listed below per layer, and none lies below M1.
    * - Layer
      - Area of the XOR of base and ECO 2, and its polygons
    * - M2 (20/0)
-     - 0.0999 um2, 12
+     - 0.0246 um2, 7
    * - V1 (21/0)
-     - 0.0006 um2, 2
+     - 0.0013 um2, 4
    * - V2 (25/0)
-     - 0.0062 um2, 19
+     - 0.0026 um2, 8
    * - M3 (30/0)
-     - 0.1288 um2, 16
+     - 0.1052 um2, 9
    * - V3 (35/0)
-     - 0.0056 um2, 13
+     - 0.0026 um2, 6
    * - M4 (40/0)
-     - 0.1217 um2, 7
+     - 0.1636 um2, 3
 
-The list is release 2.3's, ECO 2 against the new base (run release-2.3).
+The list is release 2.4's, ECO 2 against its base (run release-2.4).
 It comes from ``make check-eco2-masks``, which compares the two GDS
 layer by layer on the flattened top and fails if any layer outside the metal
 and via stack from M1 up differs. M1 and every layer below it are equal, so
@@ -230,7 +230,7 @@ the cells is new, because the layout is new.
 
 Differences of the LEF abstract from release 1.2's:
 
-* none: the abstract written from the final layout of run release-2.3
+* none: the abstract written from the final layout of run release-2.4
   equals release 1.2's in its size, every pin shape and every obstruction
   (``make check-handoff-abstract-release``)
 
@@ -238,7 +238,7 @@ The grid change of release 2.0 lies inside the block, under the abstract's
 obstructions on M1 to M6 (see Power feed). The budgets of the SDC views
 count from the register nearest the mean clock arrival, and that register
 is another one on each new layout. The top must therefore take the model and
-the SDC views of release 2.3 together and read none of an earlier release's
+the SDC views of release 2.4 together and read none of an earlier release's
 with them.
 
 Changes for the top since release 2.0
@@ -359,10 +359,11 @@ so it holds the functional arcs, the arcs of every ``scan_in`` and
 clocks.
 
 Our sign-off holds ``scan_en`` constant in each mode, so its timing is the
-top's to close. With ``scan_en`` free, the flat block of release 2.3 gives
-its paths -62.1 ps of hold at FF against the 0 ps minimum input delay of the
-constraints, and -80.5 ps at SS. Its setup in ``func`` misses by far
-(-1,708.7 ps at SS at 800 MHz, -1,897.3 ps at 900 MHz). The top must therefore change ``scan_en`` only with the
+top's to close. With ``scan_en`` free, the flat block of release 2.4 gives
+its paths -60.3 ps of hold at FF against the 0 ps minimum input delay of the
+constraints, and -59.2 ps at SS. Its setup in ``func`` misses by far
+(-1,520.2 ps at SS at 800 MHz, -1,666.1 ps at 900 MHz), as the hand-off
+timing check's report gives them. The top must therefore change ``scan_en`` only with the
 clocks stopped, or hold it at least 125 ps past the block's mean register
 clock arrival (the budgets' reference), and time it under its own test
 constraints.
@@ -409,29 +410,24 @@ arrival of the register nearest that mean (late for setup, early for hold),
 taken for the clock that launches an input and the clock that captures an
 output. The flat session also checks that every SE pin that ``scan_en``
 reaches, on scan flops and clock gates, is timed for setup and hold (11,494
-pins on release 2.3, 169 of them on clock gates). On the final
-layout of run release-2.3, 1,148 checks on 573 ports in each mode and grade
+pins on release 2.4, 169 of them on clock gates). On the final
+layout of run release-2.4, 1,148 checks on 573 ports in each mode and grade
 at each corner:
 
 =======  ====================================================  ===============
 Corner   Largest difference, any mode and grade                Mean difference
 =======  ====================================================  ===============
-SS       +22.9 ps (``s_axis_tdata[78]`` setup, ``hub_clk``)    0.8 ps
-TT       +15.3 ps (``s_axis_tdata[78]`` setup, ``hub_clk``)    0.8 ps
-FF       +11.1 ps (``s_axis_tdata[78]`` setup, ``hub_clk``)    0.6 ps
+SS       +1.2 ps (``m_axis_tdata[114]`` hold, ``core_clk``)    0.2 ps
+TT       +0.9 ps (``scan_out[2]`` setup, ``core_clk``)         0.2 ps
+FF       +0.8 ps (``scan_out[2]`` setup, ``core_clk``)         0.2 ps
 =======  ====================================================  ===============
 
-The three modes and grades give the same figures at each corner. Only
-``s_axis_tdata`` inputs exceed 8 ps: 15 of them at SS, with the model's
-setup slack lower and its hold slack higher than the flat block's. Their
-input buffers lie 50 to 95 um from their pins, and the model does not
-follow a long port wire's delay as the flat block does. Every other port
-lies within 8 ps. On the final layout of run release-2.1, whose ingress
-buffers lay within 31 um of their pins, every port lay within 1.2 ps.
-
-On the layout of run release-1.2, with the 800 MHz grade alone, the largest
-differences were 3.1, 2.2 and 2.1 ps at SS, TT and FF, all on
-``m_axis_tdata`` setup.
+The three modes and grades give the same figures at each corner, within
+0.1 ps, and ECO 2's model gives the same. Every input's first cell sits
+within 3.7 um of its pin, so no long wire lies between a pin and its first
+cell, which the model does not price as flat timing does. On the layout of
+run release-1.2, with the 800 MHz grade alone, the largest differences were
+3.1, 2.2 and 2.1 ps at SS, TT and FF, all on ``m_axis_tdata`` setup.
 
 The reset inputs are not compared. They are bounded by ``set_max_delay
 -ignore_clock_latency`` to 1,000 ps up to their first synchronizer stage, a
@@ -605,7 +601,8 @@ their own.
      - 43.9 to 55.0
 
 The figures come from the flat session of ``make check-handoff-timing`` at
-each corner on the final layout of run release-2.3. The flow's clock report
+each corner on the final layout of run release-2.3, and were not read
+again on release 2.4's layout. The flow's clock report
 gives the same register means at SS and FF, but it takes each pin at the
 midpoint between early and late, so its spread is narrower.
 
@@ -719,8 +716,8 @@ It copies the technology LEF, the KLayout technology and layer files, the RC
 settings and the track definitions, and drops only whole layers, the vias
 and via rules that touch them and the lines that name them.
 ``make check-gds-layers`` finds no shape above M7 in the routed GDS. On the
-final layout of release 2.3 it reads 1,132,432 shapes on 40 layers, none above M7
-(run release-2.3).
+final layout of release 2.4 it reads 1,034,412 shapes on 40 layers, none above M7
+(run release-2.4).
 
 Power feed
 ----------
@@ -754,21 +751,21 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
    * - Along the full length of every strap (sign-off)
      - 8.41 mV (1.20%)
      - 10.4 mV (1.49%)
-     - release-2.3
+     - release-2.4
    * - At the strap ends and rows at 58 and 116 um from the south edge
        (``make ir-feed-pitch``), final layout
-     - 16.8 mV
-     - 18.1 mV
-     - release-2.3
+     - 15.5 mV
+     - 18.0 mV
+     - release-2.4
    * - The same, at global route
      - 19.5 mV
      - 18.1 mV
      - grid-g1
    * - Only at the north and south strap ends (``make check-ir-edge``),
        final layout
-     - 58.7 mV
-     - 62.0 mV
-     - release-2.3
+     - 59.9 mV
+     - 61.5 mV
+     - release-2.4
    * - The same, at global route
      - 53.5 mV
      - 61.4 mV
@@ -788,10 +785,10 @@ as failing, as in release 1.2.
 
 The feed rows at 58 and 116 um from the south edge, with the strap ends,
 remain the drop-in feed. A top built to release 1.2's notes already feeds
-the block there and needs no change for release 2.3. At global route every
+the block there and needs no change for release 2.4. At global route every
 feed spacing up to 68 um on ``VDD`` and 65 um on ``VSS`` keeps the block
 within 21 mV at 900 MHz power (run grid-g1). On the final layout the largest
-such spacing is 68 um on ``VDD`` and 65 um on ``VSS`` (run release-2.3). A top that feeds the straps
+such spacing is 68 um on ``VDD`` and 65 um on ``VSS`` (run release-2.4). A top that feeds the straps
 farther apart must budget the larger drop. The block's 3% is counted from
 its feed points, and the chip's own drop up to them adds to it.
 
@@ -802,6 +799,6 @@ The kit's SRAM and register file views are typical only, and the same view
 stands at SS, TT and FF, with twice the cells' derate. Every figure that
 rests on them is an estimate: the slack of paths into and out of the
 macros, in the flat timing and in the timing model, the block's power on the
-workload at TT (254.6 mW at 800 MHz and
-284.7 mW at 900 MHz, run release-2.3) and every drop above. The macros
+workload at TT (253.9 mW at 800 MHz and
+283.8 mW at 900 MHz, run release-2.4) and every drop above. The macros
 have no layout in the kit, so the GDS holds them as empty cells.
