@@ -125,6 +125,7 @@ SLVT share (1.2%), ECO 2's equivalence, points and masks (M2, V1, V2, M3, V3, M4
 input passed as they must. The edge-fed drop on ``VDD`` is 1.1 mV worse than release 2.2's.
 
 Not run for this release: ``signoff run ... --release`` on the four configurations, the Murphi
-models, ``make eco2-mutants``, a second detailed route at another thread count, local CI on a
-clean clone, and ``make signoff`` on a clean clone. The integration notes' clock arrival table and
+models, ``make eco2-mutants``, a second detailed route at another thread count, and ``make
+signoff`` on a clean clone. The CI run (``.ci/run``) passed in 18 minutes on a clean clone of
+commit 04df9aa with an empty home folder. The integration notes' clock arrival table and
 the reset bound's margins were not read again on this layout.
