@@ -693,3 +693,57 @@ hold.
        comment on why ``hub_credit_init`` rises still names only a flush
        or ``core_ready`` low, and is left as it is in this release.
      - None; the input is outside the specification
+
+Release 2.5 review
+------------------
+
+Findings K1 to K3 came from a review of the specification's Grid fill and
+Release 2.5 sections against the requirements and the rest of the
+specification, before the filled layout was signed off. The M6 and M7 track
+shares (unchanged, since the fill uses only M5 and V5), the port band, the
+frozen shapes of ECO 2, the LEF abstract and pins, the M5 density of a
+filled channel and the drop figures against the release's targets were
+traced and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The release section said that no figure of the placement and the
+       routes changes. The fill puts grounded wires beside M5 signal and
+       clock wires, so the extraction, the clock arrivals, setup and hold,
+       the SPEF and the hand-off model all change. On a capture leaf a
+       few tenths of a fF once cost 0.4 ps of hold at FF.
+     - serious
+     - The release section names what stays release 2.4's (placement,
+       global routes, M6 band counts, spare reach) and what is measured
+       again on the filled layout. The filled layout is extracted and
+       signed off again at both grades, and the hand-off views are written
+       again.
+     - Sign-off of all four configurations, ``make check-handoff-timing``
+       and ``make check-ir-edge`` on the filled layout, against release
+       2.4 in the release record
+   * - K2
+     - A fill track next to a supply strap could put its via on the same
+       M6 strap as the strap's own via array, 48 nm from its outer cut,
+       if the fill kept only the narrow M5 spacing.
+     - minor
+     - None needed: the fill keeps the wide-metal spacing of 72 nm from
+       any shape wider than a wire, so its cut lies at least 72 nm from
+       the strap's edge and farther from the strap's cuts than the 34 nm
+       cut spacing.
+     - The finishing step's rule check (no violation) and sign-off's DRC
+   * - K3
+     - The requirements share the drop limit between the levels of a
+       hierarchy, while the release gives the block the whole 21 mV.
+     - minor
+     - No change in this release: the locked limit is 3% per rail for the
+       block, and the integration notes give the top the block's drop
+       with the feed rows so that it can add its own.
+     - Sign-off's ir check, ``make ir-feed-pitch``

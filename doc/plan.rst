@@ -1147,6 +1147,27 @@ rail (``make ir-feed-pitch``, run ir-edge-1). On the layout of release 1.1
 53.9 mV on VDD and 54.9 mV on VSS, and the feed spacing that meets 21 mV is
 61 um on VDD and 58 um on VSS. The item stays open.
 
+Grid fill
+~~~~~~~~~
+
+The edge-fed drop peaks in the central channel, where most cells draw their
+current and only M7 and the narrow M5 pairs run north to south. Once every
+signal is routed, the free M5 tracks of the channels are taken into the grid
+(``scripts/grid_fill.py``, the step between the spare cells and the
+finishing step). A track in the central channel or a pin channel, below the
+8 um port band, that keeps the M5 spacing from every other shape between two
+M6 straps of one net carries a minimum-width wire of that net between them,
+with a ``VIA56`` onto each strap of the net that it crosses. Neighbouring
+tracks take VDD and VSS in turn, so that no two vias of one net sit on one
+strap closer than the V5 cut spacing. A wire ends only where no corner of
+another shape on the next track lies within 60 nm, for the end-of-line
+keep-out. The wires take no track that a signal uses, and M5 has no track
+budget. The finishing step's rule check must then find no violation.
+
+On release 2.4's routed block the fill adds 1,460 VDD and 1,510 VSS wires,
+36,270 um of M5 in all, and the edge-fed drop falls from 59.9 to 57.4 mV on
+VDD and from 61.5 to 59.2 mV on VSS (release 2.5).
+
 Clocks, gating and scan
 -----------------------
 
@@ -2493,6 +2514,26 @@ sites of its routed block, and ECO 2's holds the ECO to the base.
 Release 2.4 keeps every target of release 2.2 for both layouts, the spare
 reach and the timing model's 8 ps at every port included, and no listed
 miss may be worse than release 2.2's figure.
+
+Release 2.5: the grid fill
+--------------------------
+
+Release 2.4's layout drew more of its cells' current in the west half of
+the central channel than release 2.2's did, and its edge-fed drop on VDD
+rose from 58.8 to 59.9 mV. Release 2.5 is release 2.4's layout with the
+grid fill (Grid fill), and ECO 2 made again on it in metal only with the
+same patches. No cell moves and no signal wire changes, so the placement,
+the global routes, the M6 band counts and the spare reach are release
+2.4's. The fill lies beside M5 signal and clock wires, so the extraction,
+timing, hand-off views and sign-off are measured again on the filled
+layout.
+
+Release 2.5 keeps every target of release 2.4, and every listed miss is
+within release 2.2's figure: the edge-fed drop at most 58.8 mV on VDD and
+63.9 mV on VSS, the placement-stage global route at most 2,227 gcell edges
+over capacity, the routes after the tree at most 2,261 and 4,128, and the
+M6 bands at most 468 crossings in the south read band, 99 in the control
+bands and 80 in the tier gap.
 
 Earlier releases
 ----------------

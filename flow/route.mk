@@ -106,8 +106,21 @@ $(SPARES_SPLICED_DEF): scripts/splice_def.py $(SPARES_SCRATCH_DEF)
 	  | tee $(LAYOUT_DIR)/logs/10_spares_splice.log
 	mv $@.tmp $@
 
-$(FINAL_DEF): flow/held_finish.tcl $(SPARES_SPLICED_DEF)
-	$(call route_stage,flow/held_finish.tcl,$(SPARES_SPLICED_DEF),11_finish,HELD_STAGE=heulandite)
+# Grid fill: once every signal is routed, each free M5 track in the channels takes VDD or VSS between
+# the M6 straps of its net, which strengthens the north-south path where the cells draw their current.
+# The finish stage's rule check must then find nothing.
+FILL_DEF := $(LAYOUT_DIR)/11_fill.def
+
+$(FILL_DEF): scripts/grid_fill.py $(SPARES_SPLICED_DEF)
+	mkdir -p $(LAYOUT_DIR)/logs
+	$(PYTHON) scripts/grid_fill.py --def $(SPARES_SPLICED_DEF) --tech $(LAYOUT_PLATFORM)/$(TECH_LEF) --out $@.tmp \
+	  | tee $(LAYOUT_DIR)/logs/11_fill.log
+	mv $@.tmp $@
+
+$(FINAL_DEF): flow/held_finish.tcl $(FILL_DEF)
+	$(call route_stage,flow/held_finish.tcl,$(FILL_DEF),11_finish,HELD_STAGE=heulandite)
+	test ! -s $(LAYOUT_DIR)/reports/heulandite.drc.rpt \
+	  || { echo "finish: $$(grep -c '^violation type' $(LAYOUT_DIR)/reports/heulandite.drc.rpt) rule violations"; exit 1; }
 
 $(LAYOUT_DIR)/9_eco.v: $(ECO_DEF)
 $(LAYOUT_DIR)/10_spares_nets.txt $(LAYOUT_DIR)/10_spares_edit.v: $(SPARES_EDITED_DEF)
