@@ -95,6 +95,14 @@ simulate_gates = $(SIM_TOOL) sim --threads $(SIM_THREADS) -nospecify $(addprefix
 # taken off the candidate's copy, since paired registers leave no room for one-sided ones. The macros'
 # boxes come from a reference of the RTL. The checker exits 0 for equal and 1 for a difference it has
 # shown; anything else is no answer.
+#
+# Once it has found a difference, the checker decides the remaining points in a pass of its own that
+# stops after a few seconds of wall time, whatever budget_wall_s says, and then marks the list as
+# truncated with points undecided. That happens when the run is short of CPU, so a run whose list is
+# incomplete is made again, up to EQCHECK_TRIES times; the reading of the list still refuses an
+# incomplete one.
+EQCHECK_TRIES ?= 6
+
 # $(1): golden netlist, $(2): candidate netlist, $(3): folder (no link in its path), $(4): RTL files
 define eqcheck_netlists
 	rm -rf $(3)
@@ -122,7 +130,12 @@ define eqcheck_netlists
 	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(3)/job.yaml
-	status=0; cd $(3) && $(SYNTH_RUN) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
-	  echo $$status > $(3)/status; tail -3 $(3)/run.log; \
+	for try in $$(seq $(EQCHECK_TRIES)); do \
+	  rm -f $(3)/report.json $(3)/eqcheck.log; \
+	  status=0; (cd $(3) && $(SYNTH_RUN) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1) || status=$$?; \
+	  [ $$status -eq 1 ] && ! $(PYTHON) scripts/eco_points.py $(3)/report.json --complete || break; \
+	  echo "equivalence: try $$try left points undecided after the first difference"; \
+	done; \
+	echo $$status > $(3)/status; tail -3 $(3)/run.log; \
 	  if [ $$status -gt 1 ]; then echo "equivalence: exit $$status, no answer"; exit 1; fi
 endef
