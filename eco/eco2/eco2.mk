@@ -69,11 +69,17 @@ eco2-diff: $(ECO2_SYNTH) $(FINAL_NETLIST)
 	$(PYTHON) scripts/eco_points.py $(ECO2_DIFF_DIR)/report.json --differ $(foreach point,$(ECO2_POINTS),'$(point)') \
 	  | tee $(ECO2_DIFF_DIR)/points.txt
 
-# The same reading must fail when one of the two points is left out of what may differ.
+# The same reading must fail when one of the two points is left out of what may differ, and on a
+# report that leaves points undecided.
 eco2-diff-fault:
 	if $(PYTHON) scripts/eco_points.py $(ECO2_DIFF_DIR)/report.json --differ '$(firstword $(ECO2_POINTS))' \
 	  > $(ECO2_DIR)/diff_fault.log 2>&1; then echo "the points check passed a missing difference"; exit 1; fi
 	grep "^ECO-POINTS FAIL: the points that differ are" $(ECO2_DIR)/diff_fault.log
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["diagnosis"]["undecided"] = 4000; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(ECO2_DIFF_DIR)/report.json $(ECO2_DIR)/diff_fault_undecided.json
+	if $(PYTHON) scripts/eco_points.py $(ECO2_DIR)/diff_fault_undecided.json --differ $(foreach point,$(ECO2_POINTS),'$(point)') \
+	  > $(ECO2_DIR)/diff_fault_undecided.log 2>&1; then echo "the points check passed a list with points undecided"; exit 1; fi
+	grep "^ECO-POINTS FAIL: no complete list of differences" $(ECO2_DIR)/diff_fault_undecided.log
 
 .PHONY: eco2-diff eco2-diff-fault
 
