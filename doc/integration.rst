@@ -6,8 +6,8 @@ write-cache hub and eight of the sixteen channel engines. The block is a hard
 macro on ASAP7 with the stack cut to M7, 348.408 x 174.420 um, with every
 signal port on its north edge and its supply pins on the M7 straps.
 
-Release 2.4 is the layout that the top takes for tape-out, with ECO 2 as a
-metal respin on it (Release 2.4). It is closed with ``core_clk`` at 900 MHz
+Release 2.5 is the layout that the top takes for tape-out, with ECO 2 as a
+metal respin on it (Release 2.5). It is closed with ``core_clk`` at 900 MHz
 and signed off at two speed grades, 800 MHz and 900 MHz, which differ only
 in the frequency of ``core_clk``. At either grade it takes the place of any
 earlier release in the top. The outline, the ports, the pin order, the pin
@@ -21,11 +21,30 @@ release 1.2 at its ports only in the reset timing of ``hub_credit_init``
 (Release 2.3).
 
 Sign-off on the final layouts gives SIGNOFF PASS at both grades for the base
-and for ECO 2 (run release-2.4). The timing model lies within 8 ps of flat
+and for ECO 2 (run release-2.5). The timing model lies within 8 ps of flat
 timing at every port. Of our own checks, the drop of a grid fed only at the
 strap ends fails as in every earlier release (see Power feed), and the
 routability checks of the layout fail as the README lists; neither changes
 what the top receives.
+
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4's layout with the grid fill. Once the block is
+routed, every free M5 track of the channels carries ``VDD`` or ``VSS``
+between the M6 straps of its net, which lowers the drop of a grid fed only
+at the strap ends (Power feed). No cell moves and no signal wire changes,
+and ECO 2 is made again on it in metal only with the same gate change. The
+outline, ports, pin order, pin shapes, M7 straps, feed rows and LEF
+abstract stay release 1.2's (``make check-pin-shapes`` and ``make
+check-handoff-abstract-release`` on the final layout of run release-2.5).
+The fill lies next to signal and clock wires on M5, so the top takes the
+GDS, SPEF, timing model and SDC views anew, the base's for tape-out and
+ECO 2's for the respin, and balances its clocks to the arrivals in Clocks,
+which are up to 2 ps later than release 2.4's. The netlist is release
+2.4's. The spare cells are release 2.4's: 93 groups, 1,563 cells and
+155.8 um2, with every register within 15 um of a whole group (``make
+check-spares``, run release-2.5).
 
 Release 2.4
 -----------
@@ -41,7 +60,8 @@ the final layout of run release-2.4). The top takes the GDS, netlist, SPEF,
 timing model and SDC views anew, the base's for tape-out and ECO 2's for
 the respin, and balances its clocks to the new arrivals (Clocks). The base
 holds 93 spare groups, 1,563 cells and 155.8 um2, and every register lies
-within 15 um of a whole group (``make check-spares``, run release-2.4).
+within 15 um of a whole group (``make check-spares``, run release-2.4). Its
+layouts are replaced by release 2.5's.
 
 Release 2.3
 -----------
@@ -104,7 +124,8 @@ are listed below per layer, and none lies below M1.
    * - M4 (40/0)
      - 0.1636 um2, 3
 
-The list is release 2.4's, ECO 2 against its base (run release-2.4).
+The list is release 2.5's, ECO 2 against its base (run release-2.5), and
+equals release 2.4's.
 It comes from ``make check-eco2-masks``, which compares the two GDS
 layer by layer on the flattened top and fails if any layer outside the metal
 and via stack from M1 up differs. M1 and every layer below it are equal, so
@@ -230,7 +251,7 @@ the cells is new, because the layout is new.
 
 Differences of the LEF abstract from release 1.2's:
 
-* none: the abstract written from the final layout of run release-2.4
+* none: the abstract written from the final layout of run release-2.5
   equals release 1.2's in its size, every pin shape and every obstruction
   (``make check-handoff-abstract-release``)
 
@@ -238,7 +259,7 @@ The grid change of release 2.0 lies inside the block, under the abstract's
 obstructions on M1 to M6 (see Power feed). The budgets of the SDC views
 count from the register nearest the mean clock arrival, and that register
 is another one on each new layout. The top must therefore take the model and
-the SDC views of release 2.4 together and read none of an earlier release's
+the SDC views of release 2.5 together and read none of an earlier release's
 with them.
 
 Changes for the top since release 2.0
@@ -359,10 +380,10 @@ so it holds the functional arcs, the arcs of every ``scan_in`` and
 clocks.
 
 Our sign-off holds ``scan_en`` constant in each mode, so its timing is the
-top's to close. With ``scan_en`` free, the flat block of release 2.4 gives
-its paths -60.3 ps of hold at FF against the 0 ps minimum input delay of the
-constraints, and -59.2 ps at SS. Its setup in ``func`` misses by far
-(-1,520.2 ps at SS at 800 MHz, -1,666.1 ps at 900 MHz), as the hand-off
+top's to close. With ``scan_en`` free, the flat block of release 2.5 gives
+its paths -58.2 ps of hold at FF against the 0 ps minimum input delay of the
+constraints, and -54.7 ps at SS. Its setup in ``func`` misses by far
+(-1,536.9 ps at SS at 800 MHz, -1,682.8 ps at 900 MHz), as the hand-off
 timing check's report gives them. The top must therefore change ``scan_en`` only with the
 clocks stopped, or hold it at least 125 ps past the block's mean register
 clock arrival (the budgets' reference), and time it under its own test
@@ -410,16 +431,16 @@ arrival of the register nearest that mean (late for setup, early for hold),
 taken for the clock that launches an input and the clock that captures an
 output. The flat session also checks that every SE pin that ``scan_en``
 reaches, on scan flops and clock gates, is timed for setup and hold (11,494
-pins on release 2.4, 169 of them on clock gates). On the final
-layout of run release-2.4, 1,148 checks on 573 ports in each mode and grade
+pins on release 2.5, 169 of them on clock gates). On the final
+layout of run release-2.5, 1,148 checks on 573 ports in each mode and grade
 at each corner:
 
 =======  ====================================================  ===============
 Corner   Largest difference, any mode and grade                Mean difference
 =======  ====================================================  ===============
 SS       +1.2 ps (``m_axis_tdata[114]`` hold, ``core_clk``)    0.2 ps
-TT       +0.9 ps (``scan_out[2]`` setup, ``core_clk``)         0.2 ps
-FF       +0.8 ps (``scan_out[2]`` setup, ``core_clk``)         0.2 ps
+TT       +0.8 ps (``m_axis_tdata[116]`` setup, ``core_clk``)   0.2 ps
+FF       +0.8 ps (``scan_out[3]`` setup, ``core_clk``)         0.2 ps
 =======  ====================================================  ===============
 
 The three modes and grades give the same figures at each corner, within
@@ -434,8 +455,8 @@ The reset inputs are not compared. They are bounded by ``set_max_delay
 bound that no Liberty arc can hold, so the model gives them an ordinary setup
 arc against the clock period, and their hold is cut on both sides. The top
 must not read those two arcs as the bound. Flat, the bound is met with
-368.3 ps to spare on ``core_rst_n`` and 585.3 ps on ``hub_rst_n`` at SS on
-release 2.3, and the synchronizers take a reset edge at any time.
+452.0 ps to spare on ``core_rst_n`` and 656.3 ps on ``hub_rst_n`` at SS on
+release 2.5, and the synchronizers take a reset edge at any time.
 
 SDC views
 ~~~~~~~~~
@@ -571,45 +592,45 @@ their own.
      - Macros
    * - SS
      - ``core_clk``
-     - 415.0 / 468.2 / 525.5
-     - 434.4 to 502.0
-     - 333.6 to 394.2
+     - 372.2 / 423.4 / 483.2
+     - 392.2 to 454.6
+     - 314.5 to 373.6
    * - SS
      - ``hub_clk``
-     - 203.5 / 229.7 / 256.1
-     - 211.3 to 248.0
-     - 76.7 to 93.7
+     - 212.2 / 235.0 / 255.5
+     - 216.2 to 253.8
+     - 79.6 to 96.0
    * - TT
      - ``core_clk``
-     - 304.5 / 344.8 / 391.6
-     - 321.1 to 368.4
-     - 245.8 to 292.1
+     - 277.6 / 316.1 / 362.2
+     - 293.4 to 338.7
+     - 233.1 to 275.1
    * - TT
      - ``hub_clk``
-     - 154.4 / 172.9 / 194.1
-     - 161.6 to 184.3
-     - 55.6 to 68.8
+     - 156.2 / 172.8 / 187.1
+     - 159.6 to 185.9
+     - 57.4 to 70.0
    * - FF
      - ``core_clk``
-     - 241.1 / 274.3 / 314.6
-     - 256.4 to 292.2
-     - 194.0 to 233.7
+     - 223.6 / 254.9 / 295.5
+     - 236.8 to 272.9
+     - 183.2 to 219.0
    * - FF
      - ``hub_clk``
-     - 125.5 / 140.3 / 159.1
-     - 131.2 to 149.4
-     - 43.9 to 55.0
+     - 124.5 / 137.6 / 149.3
+     - 127.5 to 147.7
+     - 45.4 to 55.9
 
 The figures come from the flat session of ``make check-handoff-timing`` at
-each corner on the final layout of run release-2.3, and were not read
-again on release 2.4's layout. The flow's clock report
+each corner on the final layout of run release-2.5. The flow's clock report
 gives the same register means at SS and FF, but it takes each pin at the
 midpoint between early and late, so its spread is narrower.
 
-The registers are the flops on each clock. Two inputs also end at an element
-clocked earlier than any register, which we take to be a clock-gate enable.
-At SS the worst setup path of ``s_axis_tvalid`` sees its clock at 97.6 ps
-and that of ``m_axis_tready`` at 308.2 ps on release 2.3. The model holds
+The registers are the flops on each clock. ``s_axis_tvalid`` also ends at an
+element clocked earlier than any register, which we take to be a clock-gate
+enable: at SS its worst setup path sees its clock at 129.6 ps. The worst
+setup path of ``m_axis_tready`` sees its clock at 389.3 ps, among the
+registers' own arrivals (release 2.5). The model holds
 all of this in its arcs, so a top that times the block by its model needs
 these figures only to balance its own clock. For example, a hub register that gets its clock as long after
 the block's ``hub_clk`` port as the SS mean in the table is aligned with the
@@ -716,8 +737,8 @@ It copies the technology LEF, the KLayout technology and layer files, the RC
 settings and the track definitions, and drops only whole layers, the vias
 and via rules that touch them and the lines that name them.
 ``make check-gds-layers`` finds no shape above M7 in the routed GDS. On the
-final layout of release 2.4 it reads 1,034,412 shapes on 40 layers, none above M7
-(run release-2.4).
+final layout of release 2.5 it reads 1,037,382 shapes on 40 layers, none above M7
+(run release-2.5).
 
 Power feed
 ----------
@@ -739,6 +760,11 @@ M4 supply pins and to the M6 straps above. The pairs end at the macros'
 edges, at least 8 um below the north edge, so the port band keeps its M5
 tracks. The M6 straps keep their positions and widths, and the grid adds two
 short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
+Release 2.5 adds the grid fill: once the block is routed, every free M5
+track of the central channel and the pin channels, below the port band,
+carries a minimum-width wire of ``VDD`` or ``VSS`` between the M6 straps of
+its net, with a via onto each (36,270 um of M5 in 2,970 wires). The fill lies
+under the abstract's obstructions and changes no pin.
 
 .. list-table:: Static drop per rail at 900 MHz power
    :header-rows: 1
@@ -749,23 +775,23 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
      - ``VSS``
      - Run
    * - Along the full length of every strap (sign-off)
-     - 8.41 mV (1.20%)
-     - 10.4 mV (1.49%)
-     - release-2.4
+     - 7.71 mV (1.10%)
+     - 9.45 mV (1.35%)
+     - release-2.5
    * - At the strap ends and rows at 58 and 116 um from the south edge
        (``make ir-feed-pitch``), final layout
-     - 15.5 mV
-     - 18.0 mV
-     - release-2.4
+     - 14.5 mV
+     - 16.3 mV
+     - release-2.5
    * - The same, at global route
      - 19.5 mV
      - 18.1 mV
      - grid-g1
    * - Only at the north and south strap ends (``make check-ir-edge``),
        final layout
-     - 59.9 mV
-     - 61.5 mV
-     - release-2.4
+     - 57.4 mV
+     - 59.2 mV
+     - release-2.5
    * - The same, at global route
      - 53.5 mV
      - 61.4 mV
@@ -773,8 +799,8 @@ short M6 straps of about 20 um beside the tracker's macros (run grid-g1).
 
 The global-route figures are our own analysis at TT with the timer's default
 activity and wires estimated from placement. Sign-off at 800 MHz judges the
-same layout at 800 MHz power and gives 7.51 mV (1.07%) on
-``VDD`` and 9.32 mV (1.33%) on ``VSS``.
+same layout at 800 MHz power and gives 6.89 mV (0.98%) on
+``VDD`` and 8.45 mV (1.21%) on ``VSS``.
 
 Sign-off feeds every strap along its whole length, and then the block meets
 its limit. A chip whose stack ends at M7 can only join the straps where they
@@ -785,10 +811,10 @@ as failing, as in release 1.2.
 
 The feed rows at 58 and 116 um from the south edge, with the strap ends,
 remain the drop-in feed. A top built to release 1.2's notes already feeds
-the block there and needs no change for release 2.4. At global route every
+the block there and needs no change for release 2.5. At global route every
 feed spacing up to 68 um on ``VDD`` and 65 um on ``VSS`` keeps the block
 within 21 mV at 900 MHz power (run grid-g1). On the final layout the largest
-such spacing is 68 um on ``VDD`` and 65 um on ``VSS`` (run release-2.4). A top that feeds the straps
+such spacing is 74 um on ``VDD`` and 71 um on ``VSS`` (run release-2.5). A top that feeds the straps
 farther apart must budget the larger drop. The block's 3% is counted from
 its feed points, and the chip's own drop up to them adds to it.
 
@@ -799,6 +825,6 @@ The kit's SRAM and register file views are typical only, and the same view
 stands at SS, TT and FF, with twice the cells' derate. Every figure that
 rests on them is an estimate: the slack of paths into and out of the
 macros, in the flat timing and in the timing model, the block's power on the
-workload at TT (253.9 mW at 800 MHz and
-283.8 mW at 900 MHz, run release-2.4) and every drop above. The macros
+workload at TT (254.0 mW at 800 MHz and
+283.9 mW at 900 MHz, run release-2.5) and every drop above. The macros
 have no layout in the kit, so the GDS holds them as empty cells.

@@ -85,6 +85,8 @@ rel23-e800r  sign-off       +170.5          0            +13.32       n/a       
 r24-a        spare stage    +59.5 / +193.5  0            +13.0        34 edges     0            9,094.1      release_2_4.rst
 r24-b        spare stage    +46.9 / +196.5  0            +13.1        61 edges     0            9,093.8      release_2_4.rst
 release-2.4  make signoff   +53.5 / +188.4  0            +13.25       61 edges     0            9,261.9      release_2_4.rst
+fill-a       grid fill      +55.7           0            +13.47       n/a          0            9,261.9      release_2_5.rst
+release-2.5  sign-off       +55.7 / +190.6  0            +13.47       61 edges     0            9,261.9      release_2_5.rst
 ============ ============== =============== ============ ============ ============ ============ ============ ========================
 
 Synthesis slack is taken with ideal clocks and fan-out wires. Placement slack is taken with
@@ -141,3 +143,8 @@ built through the spare stage in folders of their own, with the placement-stage 
 the overflow column and, for r24-b, the flow's own reading of the ECO round at 900 MHz and its
 cell area without the spares. release-2.4 is ``make signoff`` on the layout of r24-b, rebuilt in
 the release folder, at 900 and 800 MHz.
+
+The release 2.5 rows: fill-a is the grid fill on release 2.4's routed block, judged by a partial
+sign-off run at 900 MHz (grid, frozen, lvs, electrical, parasitics, slack, routing, ir, drc).
+release-2.5 is the sign-off command with ``--record`` on the base and on ECO 2 at 900 and
+800 MHz, with the project's own checks, on the same layout.
