@@ -14,47 +14,46 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`; integration note
 controller's top level are in `doc/integration.rst`, and the design review table in
 `doc/design_review.rst`.
 
-## Release 2.4
+## Release 2.5
 
-This is release 2.4 of the block: release 2.3's RTL, whose reset control holds `hub_credit_init`
-high from the third `hub_clk` edge after either reset input falls (the fourth when the first sample
-resolves to the old level), laid out again with the buffer of every input port but the clocks, and
-of every scan output, fixed at its pin before the timing-driven placement. Release 2.4 has two
-layouts, as release 2.2 had:
+This is release 2.5 of the block: release 2.4's layout of release 2.3's RTL with the grid fill.
+Once the block is routed, every free M5 track of the channels carries `VDD` or `VSS` between the
+M6 straps of its net (`scripts/grid_fill.py`), which strengthens the north-south path of the
+central channel, where the drop of a grid fed only at the strap ends peaks. No cell moves and no
+signal wire changes. Release 2.5 has two layouts, as release 2.2 had:
 
 * the base, `heulandite` at 800 MHz and `heulandite_f900` at 900 MHz, with 1,563 spare cells on
-  free sites of its routed block. The top takes this GDS for tape-out in place of release 2.3's;
+  free sites of its routed block. The top takes this GDS for tape-out in place of release 2.4's;
   its outline, pins, pin order, LEF abstract, M7 straps and feed rows are release 1.2's.
 * ECO 2 on that base, `heulandite_eco2` and `heulandite_f900_eco2`: the one-beat no-op packet
   (kind 3), made again in metal only with the same patches. No cell is added, removed, moved or
   resized, and M5 to M7 with V4 to V6 keep every shape. The masks that differ from the base are
   M2, V1, V2, M3, V3 and M4.
 
-Its figures come from `make signoff SIGNOFF_ARGS=--record` on the working build of commit f64c09b
-(run release-2.4), recorded in `runs/release_2_4.rst`. The final DEF of that build equals, byte
-for byte, the one of a trial build of the same scripts in another folder (run r24-b).
+Its figures come from the sign-off command with `--record` on each of the four configurations
+and the project's own checks, on the working build of commit 6b5a840 (run release-2.5; the base's runs started at 229135c, and
+the two commits between change only ECO 2's difference step),
+recorded in `runs/release_2_5.rst`.
 
 What is signed off: the base and ECO 2 at both grades, each SIGNOFF PASS with `--record` (29
-checks). The `--release` runs were not made for release 2.4. `make signoff` ended failing on the
-four items of `signoff/pending` alone: the edge-fed drop, the routability of the placement and of
-the global routes after the tree, and the M6 band budget. The placement-stage global route now
-leaves 61 gcell edges over adjusted capacity with no overflow let through (release 2.2: 2,227),
-and the global routes after the tree 57 and 53, against 50 allowed. The spare reach and the
-hand-off model, which release 2.3 missed, pass. Other open points:
+checks). The `--release` runs were not made for release 2.5: the four `--record` runs took
+the session's time. The own checks fail on the four items of `signoff/pending` alone, each
+within release 2.2's figure: the edge-fed drop (57.4 mV on `VDD`, 59.2 mV on `VSS`; release 2.2:
+58.8 and 63.9 mV), the routability of the placement and of the global routes after the tree (61,
+57 and 53 gcell edges over adjusted capacity against 50; release 2.2: 2,227, 2,261 and 4,128),
+and the M6 band budget (south read band 454 and 433, north control band 98 and 91; release 2.2:
+460 and 468, up to 99). Other open points:
 
 * `scan_en` is held constant in each mode by sign-off, so its own timing is the top's to close.
-  With it free of case analysis, the flat block gives -60.3 ps of hold at FF and -59.2 ps at
-  SS against the 0 ps minimum input delay, and -1,520.2 ps of setup in `func` at SS at 800 MHz
-  (-1,666.1 ps at 900 MHz) (`make check-handoff-timing`).
-* The edge-fed drop on `VDD` is 59.9 mV, 1.1 mV more than release 2.2's base (58.8 mV); on `VSS`
-  it is 61.5 mV (release 2.2: 63.9 mV). It is listed as failing, as in every release.
+  With it free of case analysis, the flat block gives -58.2 ps of hold at FF and -54.7 ps at
+  SS against the 0 ps minimum input delay, and -1,536.9 ps of setup in `func` at SS at 800 MHz
+  (-1,682.8 ps at 900 MHz) (`make check-handoff-timing`).
 * The spare reach is met with little margin: the farthest register lies 14.96 um from a whole
   group against 15 um.
-* The integration notes' clock arrival table and the reset bound's margins are release 2.3's;
-  they were not read again on release 2.4's layout.
 * Mutants 9 and 28 of sign-off's draw still survive. The SRAM macros have typical-only timing
   views, so paths through them, the power and the drops are estimates.
-* The Murphi models and `make eco2-mutants` were not run again for this release.
+* The Murphi models and `make eco2-mutants` were not run again for this release, and `make
+  signoff` was not run as one call on a clean clone.
 
 Earlier releases and how to rebuild them: check out the commit and run `make signoff` there,
 with the machine's tools; each commit holds its own scripts and configurations. Release 2.2's
@@ -71,41 +70,43 @@ commit 41a80ed.
 | 2.2 | 398e3db | release 2.1 with spare cells, and ECO 2 on it in metal only | release-2.2 |
 | 2.3 | 08ad285 | the reset control mended, a new base layout with spare cells, and ECO 2 on it in metal only | release-2.3 |
 | 2.4 | f64c09b | release 2.3's RTL laid out with the input and scan-output buffers at their pins, spare cells, and ECO 2 on it in metal only | release-2.4 |
+| 2.5 | 6b5a840 | release 2.4's layout with the grid fill on M5, and ECO 2 on it in metal only | release-2.5 |
 
 ## Targets and measured results
 
-Runs on the working build of commit f64c09b (`runs/release_2_4.rst`): release-2.4 is
-`make signoff SIGNOFF_ARGS=--record` on the base's and ECO 2's configurations. Where two grades
-are given, the 900 MHz figure comes first. The routed picture is the base's final DEF.
+Runs on the working build of commit 6b5a840 (`runs/release_2_5.rst`): release-2.5 is the sign-off
+command with `--record` on the base's and ECO 2's configurations and the project's own checks.
+Where two grades are given, the 900 MHz figure comes first. The routed picture is the base's
+final DEF.
 
 | Target | Specification | Base | ECO 2 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF PASS at 900 and 800 MHz, 29 checks with `--record` (release-2.4); `--release` not run | SIGNOFF PASS at 900 and 800 MHz, 29 checks with `--record` (release-2.4); `--release` not run |
-| Core clock, 900 MHz grade | 1.111 ns at SS, 0.63 V, 100 C; setup at least +15 ps | +53.5 ps (`m_axis_tready` to an egress register; release 2.2: +38.6) | the base's layout and paths, SIGNOFF PASS |
-| Core clock, 800 MHz grade | 1.25 ns; setup at least +150 ps | +188.4 ps on the same layout (release 2.2: +173.5) | SIGNOFF PASS |
-| Hold, every mode and corner | at least +10 ps at FF | +13.2 ps at FF at both grades | SIGNOFF PASS |
-| Scan shift | 100 MHz | +369.6 ps setup at SS | SIGNOFF PASS |
-| Clock slew | 60 ps at TT in both modes and grades | 24.0 ps at the worst register clock pin, 0 of 11,403 pins over, spare flops among them | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF PASS at 900 and 800 MHz, 29 checks with `--record` (release-2.5); `--release` not run | SIGNOFF PASS at 900 and 800 MHz, 29 checks with `--record` (release-2.5); `--release` not run |
+| Core clock, 900 MHz grade | 1.111 ns at SS, 0.63 V, 100 C; setup at least +15 ps | +55.7 ps (`m_axis_tready` to an egress register; release 2.2: +38.6) | +55.7 ps |
+| Core clock, 800 MHz grade | 1.25 ns; setup at least +150 ps | +190.6 ps on the same layout (release 2.2: +173.5) | +190.6 ps |
+| Hold, every mode and corner | at least +10 ps at FF | +13.5 ps at FF at both grades | +13.5 ps |
+| Scan shift | 100 MHz | +369.1 ps setup at SS | SIGNOFF PASS |
+| Clock slew | 60 ps at TT in both modes and grades | 24.3 ps at the worst register clock pin, 0 of 11,403 pins over, spare flops among them | 24.3 ps |
 | Throughput | 1,536 + 131,072 / LANES cycles a wordline | 2,048 cycles at LANES 256 at both grades | 2,048 cycles on the patched bench |
 | Error-flag bound | 80 core cycles | 79 at both grades | 79 at both grades, on a two-beat kind 3 |
-| Port skew | sign-off's bar | 20.4 ps on `core_clk`, 5.1 ps on `hub_clk`, at SS | SIGNOFF PASS |
-| Static IR drop, sign-off | 3% per rail at each grade | 1.20% VDD, 1.49% VSS at 900 MHz; 1.07% and 1.33% at 800 MHz; estimate, macros typical-only | SIGNOFF PASS |
-| Power | for information | 283.8 mW at 900 MHz, 253.9 mW at 800 MHz, on the workload at TT, estimate | not read for this release |
+| Port skew | sign-off's bar | 18.9 ps on `core_clk`, 5.2 ps on `hub_clk`, at SS | 18.9 ps and 5.2 ps |
+| Static IR drop, sign-off | 3% per rail at each grade | 1.10% VDD, 1.35% VSS at 900 MHz; 0.98% and 1.21% at 800 MHz; estimate, macros typical-only | the same |
+| Power | for information | 283.9 mW at 900 MHz, 254.0 mW at 800 MHz, on the workload at TT, estimate | 283.9 mW and 254.0 mW |
 | Frozen against the routed block (base) and the base (ECO) | base: no cell of the routed block moved; ECO: cells added, removed, resized, moved 0, nets rerouted at most 4, base layers, M5 to M7 and V4 to V6 unchanged | ports, pins, pin order, outline and placement: 0 changes against the routed block, 1,563 spare cells added | cells added, removed, resized and moved 0; 4 nets rerouted; ports, pins, pin order, outline, base layers, M5, M6, M7, V4, V5 and V6: 0 changes |
 | Spare cells | every flop within the spare reach of a whole group; every spare flop a sink of its tree within the slew limit | 93 groups, 1,563 cells, 155.8 um2; every flop within 14.96 um of a group (`make check-spares`) | two spares used |
-| Equivalence | netlist equal to RTL | proved (sign-off's equiv and rtl) | proved (sign-off's equiv and rtl), and equal to the patched synthesized netlist at all 28,376 compare points (`make eco2-equivalence`) |
+| Equivalence | netlist equal to RTL | proved (sign-off's equiv and rtl) | proved (sign-off's equiv and rtl), and equal to the patched synthesized netlist (`make eco2-equivalence`) at all 28,376 compare points |
 | Masks that differ from the base | none below M1 | | M2, V1, V2, M3, V3 and M4 (`make check-eco2-masks`) |
-| Hand-off model and SDC views | model within 8 ps of flat timing at every port; SDC views equal to the own constraints | model within 1.2 ps at SS, 0.9 ps at TT and 0.8 ps at FF at every port (`make check-handoff-timing`); SDC views within 0.1 ps at SS, TT and FF (`make check-handoff-sdc`); LEF abstract and pins equal to release 1.2's; abstract in a top-level session passes | model within 1.2 ps at every port; SDC views within 0.1 ps; LEF abstract and pin order equal to the base's (`make check-eco2-views`) |
+| Hand-off model and SDC views | model within 8 ps of flat timing at every port; SDC views equal to the own constraints | model within 1.2 ps at SS, 0.8 ps at TT and FF at every port (`make check-handoff-timing`); SDC views within 0.1 ps (`make check-handoff-sdc`); LEF abstract and pins equal to release 1.2's; abstract in a top-level session passes | model within 1.2 ps at every port; SDC views within 0.1 ps; LEF abstract and pin order equal to the base's (`make check-eco2-views`) |
 | SLVT share | at most 32% of cells | 1.2% | 1.2% |
 | Signal layers | M2 to M7 | no shape above M7 (`make check-gds-layers`) | no shape above M7 |
-| Grid tracks | M6 at most 20%, M7 at most 25% | 14.4% of M6, 22.0% of M7 (`make check-grid-tracks`) | the base's (M5 to M7 held) |
-| Drop with the top's feed rows | at most 21 mV per rail at 900 MHz power | 15.5 mV VDD, 18.0 mV VSS (`make ir-feed-pitch`) | the base's grid |
-| Drop fed at the strap ends | 3% per rail | 59.9 mV VDD, 61.5 mV VSS: **fails** (`make check-ir-edge`), as in every release | the base's grid |
+| Grid tracks | M6 at most 20%, M7 at most 25% | 14.4% of M6, 22.0% of M7 (`make check-grid-tracks`); the grid fill uses M5 only | the base's (M5 to M7 held) |
+| Drop with the top's feed rows | at most 21 mV per rail at 900 MHz power | 14.5 mV VDD, 16.3 mV VSS (`make ir-feed-pitch`) | the base's grid |
+| Drop fed at the strap ends | 3% per rail; no worse than release 2.2 (58.8 mV VDD, 63.9 mV VSS) | 57.4 mV VDD, 59.2 mV VSS: **fails** the 3% (`make check-ir-edge`), as in every release, and is within release 2.2's figure | the base's grid |
 | Scan chains | every chain shifts; scan port buffers at their pins | 8 chains shift (`make check-scan`); scan port buffers within 2.93 um, every other input's buffer within 3.7 um of its pin | 8 chains shift on the ECO's netlist |
 | Coverage, mutants | 90% lines and branches; 85% of the draw, 70% in control | 100% / 100%; 28 of 30, 20 of 20 | 100% / 100%; 28 of 30, 20 of 20 |
-| Routing, DRC and LVS | no violation | 0 router violations, DRC deck passes (no class beyond a stock block's), LVS clean | 0 router violations on the 4 rerouted nets, DRC deck passes, LVS clean (both grades) |
-| Routability | three global routes within 50 gcell edges over capacity | 61 edges at the placement stage, each with a free track, no overflow let through (release 2.2: 2,227); 57 and 53 after the tree and before detailed routing: **open** (`signoff/pending`) | the base's |
-| M6 crossings of the central channel | each pin band within 90% of its free tracks | south read band 454 and 433 against 443, north control band 98 and 91 against 92: **open** (release 2.2: 460 and 468, up to 99) | the base's |
+| Routing, DRC and LVS | no violation | 0 router violations after the grid fill, DRC deck passes (no class beyond a stock block's), LVS clean | 0 router violations on the 4 rerouted nets, DRC deck passes, LVS clean (both grades) |
+| Routability | three global routes within 50 gcell edges over capacity; no worse than release 2.2 | 61 edges at the placement stage, each with a free track, no overflow let through (release 2.2: 2,227); 57 and 53 after the tree and before detailed routing (release 2.2: 2,261 and 4,128): **open** (`signoff/pending`) | the base's |
+| M6 crossings of the central channel | each pin band within 90% of its free tracks; no worse than release 2.2 | south read band 454 and 433 against 443, north control band 98 and 91 against 92: **open** (release 2.2: 460 and 468, up to 99) | the base's |
 
 ## Building and testing
 
@@ -127,7 +128,7 @@ placement at the 900 MHz constraints, the pins against release 1.2's, equivalenc
 netlist, sign-off's early checks of both grades on the placed DEF, and the project's floorplan,
 scan, reset, grid and fault checks.
 
-`make signoff` rebuilds the base to GDS (the layout flow, then the spare stage) and ECO 2 on
+`make signoff` rebuilds the base to GDS (the layout flow, the spare stage, then the grid fill) and ECO 2 on
 it, runs the sign-off command on the base's two configurations side by side and then on the
 ECO's two, and then the project's own checks. For the base: SLVT share, floorplan, scan shift,
 grid tracks, four-state reset, GDS layers, the edge-fed drop, the drop with the top's feed rows,
